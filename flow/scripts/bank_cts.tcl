@@ -156,14 +156,17 @@ dict for {column center} $column_x {
     [llength [dict get $group_sinks column$column]]]
 }
 
-# Trunk nets at twice the width and spacing on M4 to M7, for less resistance
-# on their runs of 50 to 130 um between buffers
+# Trunk nets at three times the width and twice the spacing on M4 to M7, for
+# less resistance on their runs of 50 to 130 um between buffers. The ASAP7
+# deck forbids a width at an even multiple of the minimum (M4.W.3 to M7.W.3),
+# which the short wide pieces of a rule at twice the width broke beside the
+# north clk pin.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer {M4 M5 M6 M7} {
   set rule [$tech findLayer $layer]
-  lappend widths $layer [expr {2 * [microns [$rule getWidth]]}]
+  lappend widths $layer [expr {3 * [microns [$rule getWidth]]}]
   lappend spacings $layer [expr {2 * [microns [$rule getSpacing]]}]
 }
 create_ndr -name trunk -width $widths -spacing $spacings

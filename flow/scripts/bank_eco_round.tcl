@@ -40,13 +40,54 @@ proc report_round {title} {
     puts [format "%s at %s: %d slew violators" $title $corner $count]
     incr violators $count
   }
+  puts [format "%s: %d clock pins over 55 ps of slew at slow" $title [llength [slow_clock_pins]]]
   report_checks -path_delay max -scenes slow -group_path_count 5 -format end
   report_checks -path_delay min -scenes fast -group_path_count 5 -format end
   return $violators
 }
 
+# Clock pins whose slew at SS passes 55 ps, against the 60 ps limit at TT
+proc slow_clock_pins {} {
+  set pins {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > 55} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+# A buffer halfway along the wire from a pin's driver to the pin, for that
+# pin alone, where the two lie at least min_distance (um) apart. Gives the
+# distance, or -1 where nothing went in.
+proc buffer_halfway {pin cell name min_distance} {
+  set load [sta::sta_to_db_pin $pin]
+  if {$load eq "NULL" || $load eq ""} {
+    return -1
+  }
+  set source NULL
+  foreach iterm [[$load getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set source $iterm
+    }
+  }
+  if {$source eq "NULL"} {
+    return -1
+  }
+  lassign [$source getAvgXY] found x1 y1
+  lassign [$load getAvgXY] found x2 y2
+  set distance [microns [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
+  if {$distance < $min_distance} {
+    return -1
+  }
+  insert_buffer -buffer_cell $cell -load_pins [list $pin] \
+    -location [list [microns [expr {($x1 + $x2) / 2}]] [microns [expr {($y1 + $y2) / 2}]]] \
+    -buffer_name $name -net_name $name
+  return $distance
+}
+
 proc round_misses {violators} {
-  set misses $violators
+  set misses [expr {$violators + [llength [slow_clock_pins]]}]
   foreach corner {slow fast} {
     if {[sta::worst_slack -max -scene $corner] < 0} {
       incr misses
@@ -75,43 +116,45 @@ if {$misses == 0} {
   # New nets have no parasitics until the route is extracted again (EST-0027),
   # so the figures from here to the route are estimates and the next round
   # judges on the new extraction.
+  #
+  # The route that follows lays some nets other than the repair estimated:
+  # after the closure runs' rounds, slew came out up to 21% over the repair's
+  # target (0.349 ns against 0.288 at a margin of 10%), hence 25%.
   global_route -start_incremental
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 25 -cap_margin 10
   repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+
+  # repair_design leaves clock nets alone. A clock pin whose slew at SS passes
+  # 55 ps lies far from the leaf buffer that the tree builder gave it: it gets
+  # a clock buffer halfway along that wire, ahead of hold repair. The closure
+  # runs had one such pin, the ctrl_clk synchronizer's second stage in the
+  # spine on a leaf of the north margin 100 um away: 66.7 ps at SS and
+  # 60.57 ps at TT, where the limit is 60 ps.
+  set clock_buffers 0
+  foreach pin [slow_clock_pins] {
+    set slew [get_property $pin slew_max]
+    set distance [buffer_halfway $pin $::env(CTS_DELAY_BUF) eco_clock 0]
+    if {$distance >= 0} {
+      puts [format "Clock buffer halfway to %s, %.1f ps at SS, %.1f um from its driver" \
+        [get_full_name $pin] $slew $distance]
+      incr clock_buffers
+    }
+  }
+  puts "Round $::eco_round: $clock_buffers clock buffers halfway to far clock pins"
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
   # A setup miss that repair leaves on a long net gets a buffer halfway along
-  # it, ahead of its endpoint alone. The ctrl_clk chain's first flop sits in
-  # the spine, 105 um from its scan_in pin, and repair_timing left that net
-  # with 272 ps of slew at the flop.
+  # it, ahead of its endpoint alone. It was written for the ctrl_clk chain's
+  # first flop, which stitching once took from the spine, 105 um from its
+  # scan_in pin, and where repair_timing left 272 ps of slew at the flop.
   set midway 0
   foreach path [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 100 \
       -endpoint_path_count 1] {
     set endpoint [get_property $path endpoint]
-    set load [sta::sta_to_db_pin $endpoint]
-    if {$load eq "NULL" || $load eq ""} {
-      continue
+    if {[buffer_halfway $endpoint BUFx4_ASAP7_75t_R eco_midway 50] >= 0} {
+      incr midway
+      puts "Buffer halfway to [get_full_name $endpoint]"
     }
-    set net [$load getNet]
-    set source NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set source $iterm
-      }
-    }
-    if {$source eq "NULL"} {
-      continue
-    }
-    lassign [$source getAvgXY] found x1 y1
-    lassign [$load getAvgXY] found x2 y2
-    if {[microns [expr {abs($x1 - $x2) + abs($y1 - $y2)}]] < 50} {
-      continue
-    }
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [list $endpoint] \
-      -location [list [microns [expr {($x1 + $x2) / 2}]] [microns [expr {($y1 + $y2) / 2}]]] \
-      -buffer_name eco_midway -net_name eco_midway
-    incr midway
-    puts "Buffer halfway to [get_full_name $endpoint]"
   }
   puts "Round $::eco_round: $midway buffers halfway along long nets"
   report_corners "Round $::eco_round, repaired (estimate)"

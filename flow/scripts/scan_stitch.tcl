@@ -183,6 +183,9 @@ proc place_beside {inst bterm} {
   $inst setPlacementStatus PLACED
 }
 
+# Distance (um) from a scan input port within which a chain's first flop may lie
+set start_reach 50
+
 set port 0
 foreach {domain count} $::env(SCAN_CHAINS) {
   set flops [lsort -integer -index 1 [dict get $domains $domain]]
@@ -226,6 +229,30 @@ foreach {domain count} $::env(SCAN_CHAINS) {
     }
     set position [lsearch -exact $order $end]
     set order [concat [lreplace $order $position $position] [list $end]]
+
+    # A chain whose first flop lies more than start_reach from its input port
+    # starts instead at the flop nearest that port, so that the port's net
+    # stays short; the rest keeps its order. On the top, the ctrl_clk chain's
+    # first flop lay 105 um from its pin, in the spine, and that net missed
+    # setup at SS after three repairs.
+    lassign [$scan_in getFirstPinLocation] found port_x port_y
+    set start ""
+    foreach inst [lrange $order 0 end-1] {
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$start eq "" || $distance < $start_distance} {
+        set start $inst
+        set start_distance $distance
+      }
+    }
+    lassign [[lindex $order 0] getLocation] x y
+    set first_distance [microns [expr {abs($x - $port_x) + abs($y - $port_y)}]]
+    if {$first_distance > $start_reach && $start ne [lindex $order 0]} {
+      set position [lsearch -exact $order $start]
+      set order [concat [list $start] [lreplace $order $position $position]]
+      puts [format "Chain %s starts at %s, %.1f um from its port, not %.1f um" [$scan_in getName] \
+        [$start getName] [microns $start_distance] $first_distance]
+    }
     set in_net [$scan_in getNet]
     if {$in_net eq "NULL"} {
       set in_net [odb::dbNet_create $block [$scan_in getName]]
