@@ -17,7 +17,7 @@ $(eval $(call flow_stage,nco_bank,4_1_cts,3_2_place,bank_cts,cts))
 $(eval $(call flow_stage,nco_bank,5_1_global_route,4_1_cts,bank_global_route,global_route))
 $(eval $(call flow_stage,nco_bank,5_2_route,5_1_global_route,detail_route,route))
 include flow/bank_eco.mk
-$(eval $(call flow_stage,nco_bank,5_3_fill,5_2_eco2,bank_fill,fill))
+$(eval $(call flow_stage,nco_bank,5_3_fill,5_2_eco3,bank_fill,fill))
 $(eval $(call flow_stage,nco_bank,6_final,5_3_fill,bank_final,final))
 $(eval $(call flow_gds,nco_bank))
 

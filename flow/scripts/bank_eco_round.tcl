@@ -86,6 +86,25 @@ proc buffer_halfway {pin cell name min_distance} {
   return $distance
 }
 
+# Legal placement of the new and resized cells alone: every cell that the
+# route had, at its size, stays where it was
+proc legalize_changed {routed_insts} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_insts $name] && [lindex [dict get $routed_insts $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $routed_insts $name]} {
+      $inst setPlacementStatus [lindex [dict get $routed_insts $name] 1]
+    }
+  }
+}
+
 proc round_misses {violators} {
   set misses [expr {$violators + [llength [slow_clock_pins]]}]
   foreach corner {slow fast} {
@@ -159,19 +178,31 @@ if {$misses == 0} {
   puts "Round $::eco_round: $midway buffers halfway along long nets"
   report_corners "Round $::eco_round, repaired (estimate)"
 
-  # Legal placement of the new and resized cells alone
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed_insts $name] && [lindex [dict get $routed_insts $name] 0] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $routed_insts $name]} {
-      $inst setPlacementStatus [lindex [dict get $routed_insts $name] 1]
-    }
+  legalize_changed $routed_insts
+
+  # Repair leaves the nets that it makes without parasitics (EST-0027), so a
+  # buffer is sized as if it drove no wire, and a buffer placed over a
+  # partition is legalized to the partition's edge. In round 2, a BUFx2 that
+  # repair had put over u_channel1 ended in the spine and drove 124 um of wire
+  # to the north margin (196 ps of slew; scan_out[26] at -157.7 ps once
+  # routed). A round with eco_repair_legal set estimates every net on the
+  # legal placement and repairs again on that estimate, then legalizes what
+  # changed. Rounds 1 and 2 repair once, as they ran. The second repair
+  # runs outside the incremental global route, whose trees stopped it
+  # (GRT-0703 on placement estimates, RSZ-0074 on its own), and the round then
+  # routes the whole top globally again.
+  set full_global_route 0
+  if {[info exists ::eco_repair_legal] && $::eco_repair_legal} {
+    global_route -end_incremental
+    estimate_parasitics -placement
+    report_corners "Round $::eco_round, legal placement (estimate)"
+    repair_design -slew_margin 25 -cap_margin 10
+    repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    legalize_changed $routed_insts
+    estimate_parasitics -placement
+    report_corners "Round $::eco_round, repaired on the legal placement (estimate)"
+    set full_global_route 1
   }
   check_placement -verbose
   global_connect
@@ -207,7 +238,11 @@ if {$misses == 0} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${::eco_output}_congestion.rpt
+  if {$full_global_route} {
+    global_route -congestion_report_file $::env(REPORTS_DIR)/${::eco_output}_congestion.rpt
+  } else {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/${::eco_output}_congestion.rpt
+  }
   detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_output}_drc.rpt -verbose 1
   save_stage $::eco_output.odb
 
