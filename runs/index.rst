@@ -169,3 +169,43 @@ each run that decided something is linked in the last column.
      - M4.W.3 and M5.W.3 at the trunk (8 in sampled windows)
      - 2,644 (top cells)
      - closure.rst
+   * - bank_closure2, route before ECO (flow)
+     - nco_bank
+     - detailed route
+     - -52.3
+     - -2,556.1
+     - +6.2
+     - 0
+     - 0 router markers
+     - 2,627 (top cells)
+     - bank_closure2.rst
+   * - bank_closure2, ECO round 1 (flow)
+     - nco_bank
+     - routed again
+     - -91.5
+     - -4,049.8
+     - -31.2
+     - 0
+     - 0 router markers
+     - 2,647 (top cells)
+     - bank_closure2.rst
+   * - bank_closure2, ECO round 2 (flow)
+     - nco_bank
+     - routed again
+     - -157.7
+     - -656.0
+     - +14.2
+     - 0
+     - 0 router markers
+     - 2,656 (top cells)
+     - bank_closure2.rst
+   * - bank_closure2, ECO round 3 (flow)
+     - nco_bank
+     - routed again, final and GDS
+     - -88.8
+     - -279.9
+     - +14.3
+     - 0
+     - 0 router markers
+     - 2,711 (top cells)
+     - bank_closure2.rst

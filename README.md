@@ -11,7 +11,7 @@ with 16 SRAMs in all.
 
 ![nco_bank routed](doc/images/nco_bank_routed.png)
 
-The picture is the routed top (run `bank_closure`), with the eight partitions
+The picture is the routed top (run `bank_closure2`), with the eight partitions
 as blocks and the top's own cells in the spine between the rows. The routed
 partition is in [doc/images/nco_channel_routed.png](doc/images/nco_channel_routed.png)
 (run `channel_closure`).
