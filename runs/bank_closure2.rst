@@ -165,13 +165,16 @@ shows why, in the report of its extracted route::
      1   11.71   15.28   32.37 1036.92 v wire5795/Y (BUFx16f_ASAP7_75t_SL)
      1    5.07   26.89   79.90 1116.82 v u_channel4_scan_out2_buffer/Y (BUFx4_ASAP7_75t_R)
 
-``wire7938`` is a BUFx2 that repair placed along the net from
-``u_channel4/scan_out[2]`` to ``scan_out[26]``, over ``u_channel1``. Legal
-placement took it to the top of the spine at (142.5, 156.6) um, and its
-load ``wire7937`` to the north margin at (170.2, 252.4) um, so a BUFx2 drove
-about 124 um of wire with 196 ps of slew. Repair had sized it without wire:
-the nets that repair makes have no parasitics until the next extraction
-(EST-0027). The third round therefore estimates every net again on the legal
+``wire7938`` is a BUFx2 that the second round's repair added on the net
+from ``u_channel4/scan_out[2]`` to ``scan_out[26]``. It stands at the top of
+the spine at (142.5, 156.6) um and its load ``wire7937`` in the north margin
+at (170.2, 252.4) um, so a BUFx2 drove about 124 um of wire over
+``u_channel1`` with 196 ps of slew. Repair sized it without that wire: the
+nets that repair makes have no parasitics until the next extraction
+(EST-0027 in the round's log), and no cell can stand over a partition, so
+legal placement puts a buffer meant for the middle of a crossing at one of
+its ends. Where repair first put ``wire7938`` was not logged.
+The third round therefore estimates every net again on the legal
 placement after its first repair, repairs again on that estimate (which read
 -38.6 ps before and -20.7 ps after), and legalizes what changed. Inside the
 incremental global route that second repair stopped twice (GRT-0703 on

@@ -181,11 +181,11 @@ if {$misses == 0} {
   legalize_changed $routed_insts
 
   # Repair leaves the nets that it makes without parasitics (EST-0027), so a
-  # buffer is sized as if it drove no wire, and a buffer placed over a
-  # partition is legalized to the partition's edge. In round 2, a BUFx2 that
-  # repair had put over u_channel1 ended in the spine and drove 124 um of wire
-  # to the north margin (196 ps of slew; scan_out[26] at -157.7 ps once
-  # routed). A round with eco_repair_legal set estimates every net on the
+  # buffer is sized as if it drove no wire, and no cell can stand over a
+  # partition, so legal placement puts a buffer meant for the middle of a
+  # crossing at one of its ends. In round 2, a BUFx2 that repair added stood
+  # in the spine and drove 124 um of wire over u_channel1 to the north margin
+  # (196 ps of slew; scan_out[26] at -157.7 ps once routed). A round with eco_repair_legal set estimates every net on the
   # legal placement and repairs again on that estimate, then legalizes what
   # changed. Rounds 1 and 2 repair once, as they ran. The second repair
   # runs outside the incremental global route, whose trees stopped it
