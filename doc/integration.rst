@@ -24,6 +24,14 @@ are:
 The flat timing of both final netlists misses setup at SS by 16.4 ps on the
 same path (bank_closure, ``make flat-timing``).
 
+These notes describe release 1.0, whose top is the database of bank_closure.
+After it, run ``bank_closure2`` built the top again from placement
+(runs/bank_closure2.rst). Its scan chains start at other flops, so the chain
+ends and lengths below hold but some first flops differ, and its trunk wires
+are three times the minimum width. Its own open checks are in
+signoff/pending. Until a release is made from it, the figures below stay
+those of bank_closure.
+
 Every figure below names its run.
 
 Outline and pins

@@ -24,19 +24,33 @@ and what chip integration needs is in [doc/integration.rst](doc/integration.rst)
 ## Status
 
 The design is **not signed off**: the partition `nco_channel` signs off
-(SIGNOFF PASS, also with `--release`), and the top `nco_bank` does not
-(SIGNOFF FAIL). The top misses setup on one path by 28.3 ps, slew on 11 pins,
-clock slew on one pin by 0.57 ps, and DRC at its clock trunk, whose wires are
-twice the minimum width, which the kit's rules forbid. The RTL is frozen at commit abfb846 (see
+(SIGNOFF PASS, also with `--release`), and the top `nco_bank` does not.
+Release 1.0 stands on the databases of runs `channel_closure` and
+`bank_closure`, whose figures the table gives: the top misses setup on one
+path by 28.3 ps, slew on 11 pins, clock slew on one pin by 0.57 ps, and DRC
+at its clock trunk, whose wires were twice the minimum width, which the
+kit's rules forbid. The RTL is frozen at commit abfb846 (see
 [doc/plan.rst](doc/plan.rst), RTL freeze), with a partition of 93.312 x
 93.150 um and a die of 418.608 x 261.630 um (109,520 um2). Both levels are
-built to GDS by our own stages, the top with a two-round ECO on its routed
-database. Every miss stands in [signoff/pending](signoff/pending) with its
-figure and cause, and [runs/closure.rst](runs/closure.rst) records the closure
-runs. Release 1.0 goes ahead from the best routed databases, those of the
-runs below, with the top not signed off; [CHANGES.rst](CHANGES.rst) says what
-it contains. The hand-off views are written by `make handoff` from those
-databases and their sign-off runs.
+built to GDS by our own stages. Every miss stands in
+[signoff/pending](signoff/pending) with its figure and cause, and
+[runs/closure.rst](runs/closure.rst) records the closure runs. Release 1.0
+goes ahead from those databases with the top not signed off;
+[CHANGES.rst](CHANGES.rst) says what it contains. The hand-off views are
+written by `make handoff` from the final databases and their sign-off runs.
+
+After release 1.0, run `bank_closure2` built the top again from placement
+with the trunk at three times the minimum width, chains that start near
+their `scan_in` port and a third ECO round
+([runs/bank_closure2.rst](runs/bank_closure2.rst), flow at commit 9105a2b).
+In its sign-off run the clock slew and the `scan_in[55]` setup miss are
+gone. Setup now misses by
+93.6 ps at `scan_out[26]` and by 41.6 ps into `u_channel3/scan_in[4]`, and
+slew on 18 pins, all on the nets between the partitions' scan pins and the
+north scan ports, which three ECO rounds did not close; signoff/pending
+gives the cause and the fix. That database is what `make` builds from main
+now; the table below and the hand-off listing in runs/closure.rst are still
+those of release 1.0.
 
 Figures of the partition come from run `channel_closure` (flow at commit
 dacfb7e), those of the top from run `bank_closure` (flow at commit 5937a6a).
@@ -82,7 +96,7 @@ ASAP7 platform, OpenROAD, Yosys, Verilator, KLayout and Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at both levels, the partition through placement with the flow's checks, early sign-off of both levels, and the floorplan and scan rules (each also run once on targets it must fail) |
-| `make signoff` | both levels from a clean checkout to GDS, the partition's views, `signoff run` on the partition and then the top (figures to `runs/signoff.csv`), then the hand-off views, every own check and each own check on a bad input; it takes about seven hours on 15 cores (the top's first route and its two ECO routes about three of them) |
+| `make signoff` | both levels from a clean checkout to GDS, the partition's views, `signoff run` on the partition and then the top (figures to `runs/signoff.csv`), then the hand-off views, every own check and each own check on a bad input; it takes about eight hours on 15 cores (the top's first route and its three ECO routes about four of them) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` from the final databases and the sign-off runs, listed in `build/handoff/MANIFEST.txt`; it fails when an input is missing |
 | `make own-checks` | the own checks on what is built: flat timing of the hierarchy at SS and FF in both modes, SLVT share, partition utilization, channels and margins, die aspect, floorplan rules of both levels, the static IR drop of both levels added per rail at 1.25 times the virus power (`make ir-budget`), and `make sim-checks` |
 | `make sim-checks` | scan shift through every chain of the flat final netlist, the four-state simulation after reset, and BIST runs on SRAMs with a stuck cell and an aliased address |
