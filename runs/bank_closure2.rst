@@ -211,3 +211,74 @@ by design before the route, with strong buffers at fixed sites in the
 channels and margins on their straight path (as the partitions' scan pins
 already have a driver beside them), or keep the small buffers out of
 repair_design on nets that leave a partition.
+
+Sign-off
+--------
+
+``signoff run signoff/nco_bank.toml -j 10 --record`` on the final database
+(about 80 minutes, 77 of them DRC) gave SIGNOFF FAIL: 25 checks passed, slack
+and electrical stayed open under their pending rows, and drc and clocks
+failed only because nothing failed under their pending rows any more, so
+both rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - bank_closure
+     - bank_closure2
+   * - setup at SS
+     - -28.3 ps on one path (``scan_in[55]``)
+     - -93.6 ps at ``scan_out[26]`` (5 of 202 outputs) and -41.6 ps into
+       ``u_channel3/scan_in[4]`` (3 of 5,763 endpoints)
+   * - hold
+     - met
+     - met (+14.3 ps at FF)
+   * - slew over 0.32 ns
+     - 11 pins at SS, worst 0.349 ns
+     - 18 pins at SS, worst 0.432 ns (``wire7937/A``); 6 at TT, 4 at FF
+   * - clock slew at TT (60 ps)
+     - 60.57 ps on one ``ctrl_clk`` pin
+     - met
+   * - DRC (227 sampled windows)
+     - M4.W.3 (6) and M5.W.3 (2) at the trunk
+     - none
+   * - static drop VDD / VSS (2.0%)
+     - 1.66% / 1.64%
+     - 1.66% / 1.64%
+   * - virus power
+     - 185.1 mW
+     - 185.4 mW
+   * - crossings, LVS, routing, gatesim, equivalence
+     - pass
+     - pass
+
+The own checks ran on this database and its sign-off netlist and
+parasitics. Flat timing misses setup at SS in func by 77.3 ps, on the same
+crossings, and meets everything else: hold +33.4 ps at SS and +10.9 ps at
+FF, skew at SS 81.2 ps on ``clk`` and 86.1 ps on ``ctrl_clk`` (35.2 ps in
+bank_closure; the latest ``ctrl_clk`` register is at 175.7 ps, and the clock
+buffer added for the synchronizer's second stage is the likely cause, which
+was not traced). SLVT share (0.2% and
+1.0%), partition utilization (54.0%), channels, die aspect (1.600), the
+floorplan rules of both levels, scan shift, four-state and the faulty-SRAM
+runs (``make sim-checks``) pass, and ``make ir-budget`` gives 2.33% on each
+rail (limit 3%). ``make bad-inputs`` and ``make handoff`` were not run on
+this database.
+
+Clock insertion (F1). With the trunk at three times the minimum width, the
+``clk`` edge reaches a column tap at SS at 203.6 ps (column 0, on the launch
+clock of the worst setup path), against 198.3 ps (column 3) with twice the
+width in bank_closure. The mean at the port registers is 393.1 ps at SS and
+244.0 ps at FF (389.2 and 240.6 ps in bank_closure), and ``ctrl_clk`` 103.5
+and 64.7 ps. The wider wire did not shorten the trunk measurably; why was
+not analysed.
+
+The worst setup path of the top, from ``timing/func/SS/setup.rpt``::
+
+     1    0.8084    0.0108    0.2899    0.5309 v u_channel4/scan_out[2] (nco_channel)
+     1    2.6445    0.0158    0.0231    0.7077 v wire7938/Y (BUFx2_ASAP7_75t_SL)
+     1   36.0022    0.1485    0.0339    0.7416 v wire8057/Y (BUFx2_ASAP7_75t_SL)
+     1    5.9298    0.0451    0.2112    0.9528 v wire7937/Y (BUFx2_ASAP7_75t_SL)
+     1    5.0845    0.0227    0.0624    1.0470 v u_channel4_scan_out2_buffer/Y (BUFx4_ASAP7_75t_SL)
+                                        -0.0936   slack (VIOLATED)

@@ -209,3 +209,13 @@ each run that decided something is linked in the last column.
      - 0 router markers
      - 2,711 (top cells)
      - bank_closure2.rst
+   * - bank_closure2
+     - nco_bank
+     - sign-off, SIGNOFF FAIL (slack and electrical open; drc and clocks on stale pending rows, now removed)
+     - -93.6
+     - -227.5 (outputs)
+     - +14.3
+     - 0
+     - none in 227 sampled windows
+     - 2,711 (top cells)
+     - bank_closure2.rst

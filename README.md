@@ -43,8 +43,10 @@ After release 1.0, run `bank_closure2` built the top again from placement
 with the trunk at three times the minimum width, chains that start near
 their `scan_in` port and a third ECO round
 ([runs/bank_closure2.rst](runs/bank_closure2.rst), flow at commit 9105a2b).
-In its sign-off run the clock slew and the `scan_in[55]` setup miss are
-gone. Setup now misses by
+Its whole sign-off run gives SIGNOFF FAIL, on drc and clocks only because
+their pending rows no longer matched a miss (both rows are now removed), with
+slack and electrical open. DRC is clean in the sampled windows, and the clock slew and the
+`scan_in[55]` setup miss are gone. Setup now misses by
 93.6 ps at `scan_out[26]` and by 41.6 ps into `u_channel3/scan_in[4]`, and
 slew on 18 pins, all on the nets between the partitions' scan pins and the
 north scan ports, which three ECO rounds did not close; signoff/pending
