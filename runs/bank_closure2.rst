@@ -203,8 +203,8 @@ channels and the margins. The worst, on the extracted route of round 3::
 The second repair swapped the BUFx2 cells to SLVT and added ``wire8057``,
 another BUFx2, which again drives the crossing to the north margin (36 fF,
 149 ps of slew). On the placement estimate that path read -20.7 ps; routed
-it reads -88.8 ps. Three rounds of repair on the routed top have now failed
-on these nets in both runs: each repair buffers them with the smallest
+it reads -88.8 ps. Three rounds of repair on the routed top have failed on
+these nets in this run: each repair buffers them with the smallest
 buffer that meets slew on its estimate, and the route then lays them longer.
 The next step is at the cause and not another round: buffer these crossings
 by design before the route, with strong buffers at fixed sites in the

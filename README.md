@@ -39,20 +39,20 @@ goes ahead from those databases with the top not signed off;
 [CHANGES.rst](CHANGES.rst) says what it contains. The hand-off views are
 written by `make handoff` from the final databases and their sign-off runs.
 
-After release 1.0, run `bank_closure2` built the top again from placement
-with the trunk at three times the minimum width, chains that start near
-their `scan_in` port and a third ECO round
+After release 1.0, run `bank_closure2` built the top again from placement with
+the trunk at three times the minimum width, chains that start near their
+`scan_in` port and a third ECO round
 ([runs/bank_closure2.rst](runs/bank_closure2.rst), flow at commit 9105a2b).
 Its whole sign-off run gives SIGNOFF FAIL, on drc and clocks only because
 their pending rows no longer matched a miss (both rows are now removed), with
-slack and electrical open. DRC is clean in the sampled windows, and the clock slew and the
-`scan_in[55]` setup miss are gone. Setup now misses by
-93.6 ps at `scan_out[26]` and by 41.6 ps into `u_channel3/scan_in[4]`, and
-slew on 18 pins, all on the nets between the partitions' scan pins and the
-north scan ports, which three ECO rounds did not close; signoff/pending
-gives the cause and the fix. That database is what `make` builds from main
-now; the table below and the hand-off listing in runs/closure.rst are still
-those of release 1.0.
+slack and electrical open. DRC is clean in the sampled windows, and the clock
+slew and the `scan_in[55]` setup miss are gone. Setup now misses by 93.6 ps at
+`scan_out[26]` and by 41.6 ps into `u_channel3/scan_in[4]`, and slew on 18
+pins, all on the nets between the partitions' scan pins and the north scan
+ports, which three ECO rounds did not close; signoff/pending gives the cause
+and the fix. That database is what `make` builds from main now; the table
+below and the hand-off listing in runs/closure.rst are still those of release
+1.0.
 
 Figures of the partition come from run `channel_closure` (flow at commit
 dacfb7e), those of the top from run `bank_closure` (flow at commit 5937a6a).
