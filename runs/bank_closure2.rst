@@ -263,8 +263,8 @@ was not traced). SLVT share (0.2% and
 1.0%), partition utilization (54.0%), channels, die aspect (1.600), the
 floorplan rules of both levels, scan shift, four-state and the faulty-SRAM
 runs (``make sim-checks``) pass, and ``make ir-budget`` gives 2.33% on each
-rail (limit 3%). ``make bad-inputs`` and ``make handoff`` were not run on
-this database.
+rail (limit 3%). ``make bad-inputs`` passed: each own check failed on its
+bad input. ``make handoff`` was not run on this database.
 
 Clock insertion (F1). With the trunk at three times the minimum width, the
 ``clk`` edge reaches a column tap at SS at 203.6 ps (column 0, on the launch
