@@ -39,15 +39,6 @@ set ::stretch 90.0
 set ::beside 12.0
 set ::planned [dict create]
 
-# Rows of partitions as {bottom top} in um
-proc partition_rows {} {
-  set rows [dict create]
-  foreach inst [macro_instances] {
-    set box [$inst getBBox]
-    dict set rows [list [microns [$box yMin]] [microns [$box yMax]]] 1
-  }
-  return [lsort -real -index 0 [dict keys $rows]]
-}
 set ::rows [partition_rows]
 puts "Rows of partitions: $::rows"
 

@@ -10,6 +10,19 @@ proc eco_start {} {
   source $::env(FASTROUTE_TCL)
   define_process_corner -ext_model_index 0 X
   set ::spef $::env(OBJECTS_DIR)/$::eco_output.spef
+  if {[info exists ::eco_open_m7] && $::eco_open_m7} {
+    open_m7_over_partitions
+  }
+}
+
+# The global router counts the top routing layer over a block as blocked,
+# since no layer above it is left for a turn there, so with M2 to M7 it routes
+# no net over a partition (runs/bank_closure4.rst). M8 goes into its range
+# with no capacity at all: M7 over the partitions then counts as free, and no
+# guide lies on M8, so the top still routes on M2 to M7 as the plan has it.
+proc open_m7_over_partitions {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8
+  set_global_routing_layer_adjustment M8 1.0
 }
 
 proc extract_and_read {} {
@@ -136,6 +149,77 @@ proc count_changes {routed_insts} {
   puts "Round $::eco_round: $added cells added, $resized resized"
 }
 
+# Rows of partitions as {bottom top} in um
+proc partition_rows {} {
+  set rows [dict create]
+  foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    dict set rows [list [microns [$box yMin]] [microns [$box yMax]]] 1
+  }
+  return [lsort -real -index 0 [dict keys $rows]]
+}
+
+# A global route with M7 open over the partitions is judged before the
+# detailed one: no guide may lie on M8, and for every net whose pins lie on
+# both sides of a row of partitions the length of its guides is given against
+# the half perimeter of its pins. A crossing that still runs round the
+# partitions shows as a ratio well over 1.
+proc report_row_crossings {} {
+  set rows [partition_rows]
+  set on_m8 0
+  set crossings {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set guides [$net getGuides]
+    set length 0
+    foreach guide $guides {
+      if {[[$guide getLayer] getName] eq "M8"} {
+        incr on_m8
+      }
+      set box [$guide getBox]
+      incr length [expr {max([$box dx], [$box dy])}]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $ys] < 2} {
+      continue
+    }
+    set low [microns [tcl::mathfunc::min {*}$ys]]
+    set high [microns [tcl::mathfunc::max {*}$ys]]
+    foreach row $rows {
+      lassign $row bottom top
+      if {$low < $bottom + 2.0 && $high > $top - 2.0} {
+        set span [expr {[microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]] + $high - $low}]
+        lappend crossings [list [$net getName] [expr {[microns $length] / $span}] $span]
+        break
+      }
+    }
+  }
+  set crossings [lsort -real -decreasing -index 1 $crossings]
+  puts "Round $::eco_round, global route: [llength $crossings] nets cross a row of partitions"
+  foreach crossing [lrange $crossings 0 14] {
+    lassign $crossing name ratio span
+    puts [format "  %-40s guides %.2f times the half perimeter of %.1f um" $name $ratio $span]
+  }
+  if {$on_m8 > 0} {
+    error "Round $::eco_round: $on_m8 guides on M8"
+  }
+}
+
 # The whole top routed again, saved, extracted and judged. A full global
 # route, or the end of the incremental one that the round started; any
 # further arguments go to global_route.
@@ -170,6 +254,9 @@ proc route_again {full_global_route {verbose 0} args} {
     global_route {*}$options
   } else {
     global_route -end_incremental {*}$options
+  }
+  if {[info exists ::eco_open_m7] && $::eco_open_m7} {
+    report_row_crossings
   }
   detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_output}_drc.rpt -verbose 1
   save_stage $::eco_output.odb
