@@ -14,8 +14,11 @@ $(eval $(call flow_check,nco_bank))
 
 # Clock tree to the final database and GDS
 $(eval $(call flow_stage,nco_bank,4_1_cts,3_2_place,bank_cts,cts))
-$(eval $(call flow_stage,nco_bank,5_1_global_route,4_1_cts,bank_global_route,global_route))
-$(eval $(call flow_stage,nco_bank,5_2_route,5_1_global_route,detail_route,route))
+$(eval $(call flow_stage,nco_bank,5_1_global_route,4_1_cts,bank_global_route,global_route,flow/scripts/bank_eco_procs.tcl))
+# The top's detailed route runs on 14 threads, like its ECO rounds
+FLOW_CORES := 14
+$(eval $(call flow_stage,nco_bank,5_2_route,5_1_global_route,bank_detail_route,route))
+FLOW_CORES := 8
 include flow/bank_eco.mk
 $(eval $(call flow_stage,nco_bank,5_3_fill,5_2_eco3,bank_fill,fill))
 $(eval $(call flow_stage,nco_bank,6_final,5_3_fill,bank_final,final))

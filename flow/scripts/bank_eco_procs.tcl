@@ -1,6 +1,7 @@
-# Procedures of the ECO rounds on the routed top, shared by bank_eco_round.tcl,
-# bank_eco4.tcl and bank_eco5.tcl. Each round names ::eco_round, ::eco_input
-# and ::eco_output before it sources this file.
+# Procedures of the ECO rounds on the routed top, shared by bank_eco_round.tcl
+# and bank_eco4.tcl to bank_eco7.tcl, and of the top's global route
+# (bank_global_route.tcl). Each round names ::eco_round, ::eco_input and
+# ::eco_output before it sources this file.
 
 # The round's input database with the flow's libraries, constraints and
 # routing settings; extraction into each corner on its own, as in the final
@@ -164,7 +165,7 @@ proc partition_rows {} {
 # both sides of a row of partitions the length of its guides is given against
 # the half perimeter of its pins. A crossing that still runs round the
 # partitions shows as a ratio well over 1.
-proc report_row_crossings {} {
+proc report_row_crossings {title} {
   set rows [partition_rows]
   set on_m8 0
   set crossings {}
@@ -210,13 +211,13 @@ proc report_row_crossings {} {
     }
   }
   set crossings [lsort -real -decreasing -index 1 $crossings]
-  puts "Round $::eco_round, global route: [llength $crossings] nets cross a row of partitions"
+  puts "$title: [llength $crossings] nets cross a row of partitions"
   foreach crossing [lrange $crossings 0 14] {
     lassign $crossing name ratio span
     puts [format "  %-40s guides %.2f times the half perimeter of %.1f um" $name $ratio $span]
   }
   if {$on_m8 > 0} {
-    error "Round $::eco_round: $on_m8 guides on M8"
+    error "$title: $on_m8 guides on M8"
   }
 }
 
@@ -256,9 +257,11 @@ proc route_again {full_global_route {verbose 0} args} {
     global_route -end_incremental {*}$options
   }
   if {[info exists ::eco_open_m7] && $::eco_open_m7} {
-    report_row_crossings
+    report_row_crossings "Round $::eco_round, global route"
   }
-  detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_output}_drc.rpt -verbose 1
+  # The router's layers are named, since M8 may be in the global router's range
+  detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_output}_drc.rpt -verbose 1 \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
   save_stage $::eco_output.odb
 
   extract_and_read

@@ -4,6 +4,8 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] bank_eco_procs.tcl]
 set ::clock_tree_built 1
+# The route of a round, like the flow's first, has M7 open over the partitions
+set ::eco_open_m7 1
 eco_start
 set block [ord::get_db_block]
 

@@ -1,11 +1,23 @@
 # Global route of the top on M2 to M7 and the timing on its parasitics
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
+source [file join [file dirname [info script]] bank_eco_procs.tcl]
 load_stage 4_1_cts.odb
 source $::env(FASTROUTE_TCL)
 
+# With M2 to M7 as its layers, FastRoute counts M7 over a partition as
+# blocked, since no layer above it is left for a turn there: its resource
+# table on this database gives M7 904,115 of original resources, about what
+# M6 has beside the partitions' obstructions, and 1,451,675 with M8 in the
+# range. So it took every net that crosses a row of partitions down the
+# channels, along the partitions' edges or round the end of the die, up to
+# 50 fF on one crossing, and repair sized for that route (runs/bank_closure4.rst).
+# M8 goes into the range at no capacity, so that no guide lies on it.
+open_m7_over_partitions
+
 # Any overflow stops the stage
 global_route -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion.rpt -verbose
+report_row_crossings "Global route"
 
 estimate_parasitics -global_routing
 report_corners "Global route, before repair"
@@ -21,6 +33,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_1_congestion_repair.rpt
+report_row_crossings "Global route after repair"
 global_connect
 
 estimate_parasitics -global_routing
