@@ -259,9 +259,10 @@ proc route_again {full_global_route {verbose 0} args} {
   if {[info exists ::eco_open_m7] && $::eco_open_m7} {
     report_row_crossings "Round $::eco_round, global route"
   }
-  # The router's layers are named, since M8 may be in the global router's range
-  detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_output}_drc.rpt -verbose 1 \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+  # The detailed router takes its layers from set_routing_layers, so M8 leaves
+  # the range again before it runs
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  detailed_route -output_drc $::env(REPORTS_DIR)/${::eco_output}_drc.rpt -verbose 1
   save_stage $::eco_output.odb
 
   extract_and_read
