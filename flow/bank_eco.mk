@@ -1,17 +1,19 @@
-# ECO of the routed top, between detailed route and fill, in three rounds.
-# Each judges the previous route on its own extraction and repairs again; the
-# third repairs once more on the legal placement of its new cells.
+# ECO of the routed top, between detailed route and fill. Each round judges
+# the previous route on its own extraction, repairs on it, and routes the
+# whole top again with M7 open over the partitions (about an hour on 14
+# threads). The chain to fill has rounds 1 and 2 (run bank_closure4).
 #
-# Rounds 4 and 5 (run bank_closure3) follow round 3 but are not in the chain
-# to fill: round 4 gives every net that crosses a row of partitions a strong
-# driver and buffers the scan connections at planned points, and round 5
-# routes the same cells with the channels kept for other nets. Both missed
-# setup by more than round 3 (runs/bank_closure3.rst); make nco_bank-eco4 and
-# make nco_bank-eco5 build them. Round 6 routes the cells of round 4 with the
-# global router's CUGR engine, which takes the crossings over the partitions
-# on M7 (make nco_bank-eco6). Round 7 routes them with FastRoute once M7 over
-# the partitions counts as free (make nco_bank-eco7, run bank_closure4).
-# Each round routes the whole top again, so the rounds run on 14 threads.
+# Round 3 repairs once more on the legal placement of its new cells; it was
+# the last round of the chain in runs bank_closure2 and bank_closure3, whose
+# global route took no net over a partition, and is a target of its own now
+# (make nco_bank-eco3). Rounds 4 and 5 (run bank_closure3) follow round 3:
+# round 4 gives every net that crosses a row of partitions a strong driver
+# and buffers the scan connections at planned points, and round 5 routes the
+# same cells with the channels kept for other nets. Round 6 routes the cells
+# of round 4 with the global router's CUGR engine (make nco_bank-eco6), and
+# round 7 with FastRoute once M7 over the partitions counts as free (make
+# nco_bank-eco7), which found the fix that the chain now has from its first
+# global route (runs/bank_closure4.rst).
 FLOW_CORES := 14
 $(eval $(call flow_stage,nco_bank,5_2_eco1,5_2_route,bank_eco1,eco1,flow/scripts/bank_eco_round.tcl flow/scripts/bank_eco_procs.tcl))
 $(eval $(call flow_stage,nco_bank,5_2_eco2,5_2_eco1,bank_eco2,eco2,flow/scripts/bank_eco_round.tcl flow/scripts/bank_eco_procs.tcl))

@@ -30,7 +30,12 @@ if {$misses == 0} {
   # The route that follows lays some nets other than the repair estimated:
   # after the closure runs' rounds, slew came out up to 21% over the repair's
   # target (0.349 ns against 0.288 at a margin of 10%), hence 25%.
-  global_route -start_incremental
+  # A round with ::eco_full_route set routes the whole top globally afresh
+  # instead of ending an incremental global route
+  set incremental [expr {!([info exists ::eco_full_route] && $::eco_full_route)}]
+  if {$incremental} {
+    global_route -start_incremental
+  }
   repair_design -slew_margin 25 -cap_margin 10
   repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
 
@@ -82,9 +87,11 @@ if {$misses == 0} {
   # runs outside the incremental global route, whose trees stopped it
   # (GRT-0703 on placement estimates, RSZ-0074 on its own), and the round then
   # routes the whole top globally again.
-  set full_global_route 0
+  set full_global_route [expr {!$incremental}]
   if {[info exists ::eco_repair_legal] && $::eco_repair_legal} {
-    global_route -end_incremental
+    if {$incremental} {
+      global_route -end_incremental
+    }
     estimate_parasitics -placement
     report_corners "Round $::eco_round, legal placement (estimate)"
     repair_design -slew_margin 25 -cap_margin 10
