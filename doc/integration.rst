@@ -34,6 +34,17 @@ those of bank_closure. Two further ECO rounds on it (run ``bank_closure3``,
 runs/bank_closure3.rst) did not improve setup and are not part of the
 database that ``make`` builds; ``make handoff`` has written its views.
 
+Run ``bank_closure4`` (runs/bank_closure4.rst) then built both levels again
+from synthesis, with the nets that cross a row of partitions routed over
+the partitions on M7. That database is what ``make`` builds now. Its top
+keeps the outline, pins and chains below; its open checks (setup and hold
+on the west sample ports) are in signoff/pending. Its flat clock latency
+over the 18,523 registers of ``clk`` is 364.9 to 446.3 ps at SS and 223.8 to
+264.3 ps at FF, and over the 88 of ``ctrl_clk`` 88.7 to 137.5 ps at SS
+(``make flat-timing``). ``make handoff`` was not run on it, so the views and
+the figures below stay those of bank_closure until a release is made from
+it.
+
 Every figure below names its run.
 
 Outline and pins

@@ -239,3 +239,53 @@ each run that decided something is linked in the last column.
      - 0 router markers
      - 2,793 (top cells)
      - bank_closure3.rst
+   * - channel rebuilt for bank_closure4
+     - nco_channel
+     - sign-off, SIGNOFF PASS
+     - +4.0
+     - 0
+     - +10.9
+     - 0
+     - clean
+     - 3,743 (cells)
+     - bank_closure4.rst
+   * - bank_closure4, global route (flow)
+     - nco_bank
+     - global route, M7 open over the partitions
+     - -18.4
+     - -319.5
+     - +14.5
+     - 0
+     - not routed
+     - 2,619 (top cells)
+     - bank_closure4.rst
+   * - bank_closure4, route before ECO (flow)
+     - nco_bank
+     - detailed route
+     - -21.4
+     - -742.7
+     - +6.5
+     - 0
+     - 0 router markers
+     - 2,619 (top cells)
+     - bank_closure4.rst
+   * - bank_closure4, ECO round 1 (flow)
+     - nco_bank
+     - routed again
+     - -49.8
+     - -2,766.7
+     - -19.6
+     - 0
+     - 0 router markers
+     - 2,635 (top cells)
+     - bank_closure4.rst
+   * - bank_closure4, ECO round 2 (flow)
+     - nco_bank
+     - routed again, final and GDS
+     - -38.9
+     - -244.2
+     - -2.0
+     - 0
+     - 0 router markers
+     - 2,640 (top cells)
+     - bank_closure4.rst
