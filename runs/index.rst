@@ -289,3 +289,13 @@ each run that decided something is linked in the last column.
      - 0 router markers
      - 2,640 (top cells)
      - bank_closure4.rst
+   * - bank_closure4
+     - nco_bank
+     - sign-off, SIGNOFF OPEN (slack on the pending list)
+     - -30.5
+     - -67.9
+     - -3.9
+     - 0
+     - none in 227 sampled windows
+     - 2,640 (top cells)
+     - bank_closure4.rst

@@ -11,7 +11,7 @@ with 16 SRAMs in all.
 
 ![nco_bank routed](doc/images/nco_bank_routed.png)
 
-The picture is the routed top (run `bank_closure2`), with the eight partitions
+The picture is the routed top (run `bank_closure4`), with the eight partitions
 as blocks and the top's own cells in the spine between the rows. The routed
 partition is in [doc/images/nco_channel_routed.png](doc/images/nco_channel_routed.png)
 (run `channel_closure`).
@@ -26,53 +26,40 @@ and what chip integration needs is in [doc/integration.rst](doc/integration.rst)
 The design is **not signed off**: the partition `nco_channel` signs off
 (SIGNOFF PASS, also with `--release`), and the top `nco_bank` does not.
 Release 1.0 stands on the databases of runs `channel_closure` and
-`bank_closure`, whose figures the table gives: the top misses setup on one
-path by 28.3 ps, slew on 11 pins, clock slew on one pin by 0.57 ps, and DRC
-at its clock trunk, whose wires were twice the minimum width, which the
-kit's rules forbid. The RTL is frozen at commit abfb846 (see
-[doc/plan.rst](doc/plan.rst), RTL freeze), with a partition of 93.312 x
+`bank_closure` (see [CHANGES.rst](CHANGES.rst) and
+[runs/closure.rst](runs/closure.rst)). The RTL is frozen at commit abfb846
+(see [doc/plan.rst](doc/plan.rst), RTL freeze), with a partition of 93.312 x
 93.150 um and a die of 418.608 x 261.630 um (109,520 um2). Both levels are
-built to GDS by our own stages. Every miss stands in
-[signoff/pending](signoff/pending) with its figure and cause, and
-[runs/closure.rst](runs/closure.rst) records the closure runs. Release 1.0
-goes ahead from those databases with the top not signed off;
-[CHANGES.rst](CHANGES.rst) says what it contains. The hand-off views are
-written by `make handoff` from the final databases and their sign-off runs.
+built to GDS by our own stages, and every miss stands in
+[signoff/pending](signoff/pending) with its figure and cause.
 
-After release 1.0, run `bank_closure2` built the top again from placement with
-the trunk at three times the minimum width, chains that start near their
-`scan_in` port and a third ECO round
-([runs/bank_closure2.rst](runs/bank_closure2.rst), flow at commit 9105a2b).
-Its whole sign-off run gives SIGNOFF FAIL, on drc and clocks only because
-their pending rows no longer matched a miss (both rows are now removed), with
-slack and electrical open. DRC is clean in the sampled windows, and the clock
-slew and the `scan_in[55]` setup miss are gone. Setup now misses by 93.6 ps at
-`scan_out[26]` and by 41.6 ps into `u_channel3/scan_in[4]`, and slew on 18
-pins, all on the nets between the partitions' scan pins and the north scan
-ports, which three ECO rounds did not close; signoff/pending gives the cause
-and the fix. That database is what `make` builds from main now; the table
-below and the hand-off listing in runs/closure.rst are still those of release
-1.0.
-
-Run `bank_closure3` then tried two more ECO rounds on that route
-([runs/bank_closure3.rst](runs/bank_closure3.rst)): strong buffers at planned
-points on every net that crosses a row of partitions (round 4, flow -102.1 ps),
-and the same cells routed with the channels kept for other nets (round 5, flow
--108.6 ps, slew down to 6 pins). Neither beats round 3 on setup: the global
-router takes the crossings down the channels, the partitions' edges or round
-the end of the die, and never over a partition on M7, the one layer that the
-top has there. So the flow's fill stays on round 3, and rounds 4 and 5 are
-targets of their own (`make nco_bank-eco4`, `make nco_bank-eco5`) that
-`make signoff` does not build. A sixth round routes the cells of round 4 with
-the router's CUGR engine, which does take the crossings over the partitions
-(`make nco_bank-eco6`); its detailed route was stopped unfinished, so it has
-no figures yet. `make handoff`
-has been run on the bank_closure2 database; its listing is in that record.
+What `make` builds from main now is run `bank_closure4`
+([runs/bank_closure4.rst](runs/bank_closure4.rst), flow at commit 10f85c5):
+both levels rebuilt from synthesis, with the top's global route taking the
+nets that cross a row of partitions straight over it on M7. In every earlier
+route the global router had taken them down the channels or round the die,
+since it counts the top layer of its range over a block as blocked; M8 now
+joins its range at no capacity. Every scan-connection miss and every slew
+miss of runs `bank_closure2` and `bank_closure3` is gone. The top's sign-off
+run on it leaves setup at SS (-30.5 ps, 6 endpoints) and hold at FF
+(-3.9 ps, 4 endpoints), all on the west sample ports: `sample_in_valid`
+reaches the enables of the west capture registers through four buffers in
+series, and those registers have their own branch of the clock tree while
+the port budget counts from the mean arrival. Flat timing of both levels
+misses on the same ports (-21.0 ps setup at SS, -9.7 ps hold at FF).
+Its whole sign-off run gives SIGNOFF OPEN: 28 checks pass, DRC among them
+in 227 sampled windows, and the one failing check, slack, is on the pending
+list. `make handoff` has not been run on this database, so the hand-off
+views and [doc/integration.rst](doc/integration.rst) are still those of
+release 1.0.
 
 Figures of the partition come from run `channel_closure` (flow at commit
-dacfb7e), those of the top from run `bank_closure` (flow at commit 5937a6a).
-The top's sign-off figures come from its whole run on that database.
-Figures marked (flow) are the flow's own extraction and timing.
+dacfb7e), which run `bank_closure4` rebuilt with the same figures. Figures
+of the top come from run `bank_closure4` (flow at commit 10f85c5) where the
+row names it, else from run `bank_closure` (release 1.0, flow at commit
+5937a6a), whose database `make` no longer builds. The top's sign-off figures
+come from its whole run on that database. Figures marked (flow) are the
+flow's own extraction and timing.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -82,24 +69,24 @@ Figures marked (flow) are the flow's own extraction and timing.
 | Coverage of lines and branches | 90% | 100.0% and 99.3% (partition), 100.0% and 99.2% (top) | channel_closure, dacfb7e; top fd8d5e2 |
 | Partition | sign-off | SIGNOFF PASS, and with `--release` | channel_closure, dacfb7e |
 | Partition cells | about 27,000 | 28,988 placed | channel_closure, dacfb7e |
-| Top cells | about 15,000 | 19,221 placed | bank_closure, 5937a6a |
-| Setup at SS, 5% OCV, 30 ps | met | +4.0 ps partition; top -28.3 ps on one path (miss) | channel_closure, dacfb7e; bank_closure, 5937a6a |
-| Hold at SS and FF, 8 ps | met | +10.9 ps partition; top met | channel_closure, dacfb7e; bank_closure, 5937a6a |
-| Slew at most 0.32 ns | met | partition met; top 11 pins at SS, worst 0.349 ns (miss) | channel_closure, dacfb7e; bank_closure, 5937a6a |
-| Clock slew at most 60 ps | met | partition 20.4 ps; top 60.57 ps on one `ctrl_clk` pin (miss) | channel_closure, dacfb7e; bank_closure, 5937a6a |
+| Top cells | about 15,000 | 19,247 after ECO round 2 (flow) | bank_closure4, 10f85c5 |
+| Setup at SS, 5% OCV, 30 ps | met | +4.0 ps partition; top -30.5 ps on 6 of 5,763 endpoints, the worst behind `sample_in_valid` (miss) | channel_closure, dacfb7e; bank_closure4, 10f85c5 |
+| Hold at SS and FF, 8 ps | met | +10.9 ps partition; top -3.9 ps at FF on 4 west sample inputs (miss) | channel_closure, dacfb7e; bank_closure4, 10f85c5 |
+| Slew at most 0.32 ns | met | met at both levels | channel_closure, dacfb7e; bank_closure4, 10f85c5 |
+| Clock slew at most 60 ps | met | partition 20.4 ps; top met (sign-off's clocks check) | channel_closure, dacfb7e; bank_closure4, 10f85c5 |
 | Partition utilization | 54% | 53.99% (sign-off's placement figure) | channel_closure, dacfb7e |
 | Die aspect | about 1.6:1 | 1.60:1 (418.608 x 261.630 um) | bank_closure, 5937a6a |
 | Channels and margins | at most 12 um | 8.208 um channels, 10.368 and 10.260 um margins | bank_closure, 5937a6a |
 | Static IR drop, partition | 0.4% | 0.21% VDD, 0.23% VSS | channel_closure, dacfb7e |
-| Static IR drop, top | 2.0% | 1.66% VDD, 1.64% VSS at 185.1 mW of virus power | bank_closure, 5937a6a |
-| Both levels at 1.25 x virus power | 3% | 2.33% on each rail (`make ir-budget`) | channel_closure and bank_closure |
-| Clock skew through the hierarchy | at most 100 ps | 83.6 ps on clk over 18,523 registers, 35.2 ps on ctrl_clk (flat sta at SS) | bank_closure (`make flat-timing`), 5937a6a |
-| Flat timing of both levels | no negative slack | -16.4 ps at SS on the top's one setup path; hold +9.5 ps at FF | bank_closure (`make flat-timing`), 5937a6a |
-| DRC, LVS, routing | clean | partition clean; top LVS and routing clean, DRC 8 markers at the clock trunk (miss) | channel_closure, dacfb7e; bank_closure, 5937a6a |
-| Scan shift through every chain | pass | 56 of 56 chains of the flat final netlist | bank_closure (`make sim-checks`), 5937a6a |
-| No unknown output after reset | pass | none unknown on the flat final netlist | bank_closure (`make sim-checks`), 5937a6a |
-| BIST on the final netlist | passes | passes at both levels (sign-off's gatesim) | channel_closure and bank_closure |
-| BIST on a faulty SRAM | reports the fault | stuck cell and aliased address both reported on the flat final netlist | bank_closure (`make sim-checks`), 5937a6a |
+| Static IR drop, top | 2.0% | 1.66% VDD, 1.63% VSS at 185.1 mW of virus power | bank_closure4, 10f85c5 |
+| Both levels at 1.25 x virus power | 3% | 2.33% on each rail (`make ir-budget`) | channel_closure and bank_closure4 |
+| Clock skew through the hierarchy | at most 100 ps | 81.4 ps on clk over 18,523 registers, 48.9 ps on ctrl_clk (flat sta at SS) | bank_closure4 (`make flat-timing`), 10f85c5 |
+| Flat timing of both levels | no negative slack | setup -21.0 ps at SS, hold -9.7 ps at FF, both on the west sample ports (miss) | bank_closure4 (`make flat-timing`), 10f85c5 |
+| DRC, LVS, routing | clean | partition clean; top LVS and routing clean, DRC clean in 227 sampled windows | channel_closure, dacfb7e; bank_closure4, 10f85c5 |
+| Scan shift through every chain | pass | 56 of 56 chains of the flat final netlist | bank_closure4 (`make sim-checks`), 10f85c5 |
+| No unknown output after reset | pass | none unknown on the flat final netlist | bank_closure4 (`make sim-checks`), 10f85c5 |
+| BIST on the final netlist | passes | passes at both levels (sign-off's gatesim) | channel_closure and bank_closure4 |
+| BIST on a faulty SRAM | reports the fault | stuck cell and aliased address both reported on the flat final netlist | bank_closure4 (`make sim-checks`), 10f85c5 |
 
 The run records are in [runs/](runs/index.rst), and the figures of each whole
 sign-off run are in [runs/signoff.csv](runs/signoff.csv).
@@ -113,7 +100,7 @@ ASAP7 platform, OpenROAD, Yosys, Verilator, KLayout and Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at both levels, the partition through placement with the flow's checks, early sign-off of both levels, and the floorplan and scan rules (each also run once on targets it must fail) |
-| `make signoff` | both levels from a clean checkout to GDS, the partition's views, `signoff run` on the partition and then the top (figures to `runs/signoff.csv`), then the hand-off views, every own check and each own check on a bad input; it takes about eight hours on 15 cores (the top's first route and its three ECO routes about four of them) |
+| `make signoff` | both levels from a clean checkout to GDS, the partition's views, `signoff run` on the partition and then the top (figures to `runs/signoff.csv`), then the hand-off views, every own check and each own check on a bad input; its steps took about seven hours on 15 cores in run `bank_closure4`, where they ran as separate makes (the top's detailed route and its two ECO routes about three of them) |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` from the final databases and the sign-off runs, listed in `build/handoff/MANIFEST.txt`; it fails when an input is missing |
 | `make own-checks` | the own checks on what is built: flat timing of the hierarchy at SS and FF in both modes, SLVT share, partition utilization, channels and margins, die aspect, floorplan rules of both levels, the static IR drop of both levels added per rail at 1.25 times the virus power (`make ir-budget`), and `make sim-checks` |
 | `make sim-checks` | scan shift through every chain of the flat final netlist, the four-state simulation after reset, and BIST runs on SRAMs with a stuck cell and an aliased address |
