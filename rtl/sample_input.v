@@ -11,13 +11,16 @@ module sample_input (
     reg         west_valid;
     reg [511:0] west_data;
 
-    // Samples are zeroed when not valid and during reset, so every partition mixes zero then.
+    // Samples are zeroed when not valid and during reset, so every partition
+    // mixes zero then. The zeroing is done on the way into the spine register,
+    // so that each west port drives only its own capture register and
+    // sample_in_valid does not fan out to the 512 data bits in the port's stage.
     wire accept = sample_in_valid & ~core_reset;
 
     // West capture
     always @(posedge clk) begin
         west_valid <= accept;
-        west_data <= sample_in_data & {512{accept}};
+        west_data <= sample_in_data;
     end
 
     // Spine
@@ -30,7 +33,7 @@ module sample_input (
     end
 
     always @(posedge clk) begin
-        spine_data <= west_data;
+        spine_data <= west_data & {512{west_valid}};
     end
 
 endmodule
