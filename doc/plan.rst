@@ -76,9 +76,9 @@ Top
      - Contents
    * - ``sample_input``
      - West capture registers and an equal-latency spine register to each
-       partition. The capture registers take the ports as they come, and an
+       partition. The capture registers are cleared during reset, and an
        invalid sample is replaced by zero on its way into the spine register,
-       so that each west port drives only its own capture register.
+       so that ``sample_in_valid`` drives only its own capture register.
    * - ``timebase``
      - The 25-bit cycle counter. A tag register loads it together with the
        south capture in every cycle, and the tag travels to all partitions

@@ -12,15 +12,17 @@ module sample_input (
     reg [511:0] west_data;
 
     // Samples are zeroed when not valid and during reset, so every partition
-    // mixes zero then. The zeroing is done on the way into the spine register,
-    // so that each west port drives only its own capture register and
-    // sample_in_valid does not fan out to the 512 data bits in the port's stage.
+    // mixes zero then. The zeroing by the valid is done on the way into the
+    // spine register, so that sample_in_valid drives only its own capture
+    // register and does not fan out to the 512 data bits in the port's stage.
+    // The capture registers are still cleared during reset, so that they are
+    // known after reset and a scan chain may end on them.
     wire accept = sample_in_valid & ~core_reset;
 
     // West capture
     always @(posedge clk) begin
         west_valid <= accept;
-        west_data <= sample_in_data;
+        west_data <= sample_in_data & {512{~core_reset}};
     end
 
     // Spine

@@ -186,10 +186,21 @@ proc place_beside {inst bterm} {
 # Distance (um) from a scan input port within which a chain's first flop may lie
 set start_reach 50
 
+proc known_flops {order known_after_reset} {
+  set known {}
+  foreach inst $order {
+    if {[dict exists $known_after_reset $inst]} {
+      lappend known $inst
+    }
+  }
+  return $known
+}
+
 set port 0
 foreach {domain count} $::env(SCAN_CHAINS) {
   set flops [lsort -integer -index 1 [dict get $domains $domain]]
   set total [llength $flops]
+  set orders {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set first [expr {$chain * $total / $count}]
     set last [expr {($chain + 1) * $total / $count - 1}]
@@ -205,6 +216,49 @@ foreach {domain count} $::env(SCAN_CHAINS) {
     foreach entry [concat $out $back] {
       lappend order [lindex $entry 0]
     }
+    lappend orders $order
+  }
+
+  # A strip with no flop known after reset (on the top, one that holds only
+  # spine registers) takes the known flop nearest its output port from
+  # another chain of its domain that keeps at least one.
+  for {set chain 0} {$chain < $count} {incr chain} {
+    if {[llength [known_flops [lindex $orders $chain] $known_after_reset]]} {
+      continue
+    }
+    set scan_out [lindex $scan_outs [expr {$port + $chain}]]
+    lassign [$scan_out getFirstPinLocation] found port_x port_y
+    set best ""
+    for {set donor 0} {$donor < $count} {incr donor} {
+      set known [known_flops [lindex $orders $donor] $known_after_reset]
+      if {$donor == $chain || [llength $known] < 2} {
+        continue
+      }
+      foreach inst $known {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+          set best_donor $donor
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "chain [[lindex $scan_ins [expr {$port + $chain}]] getName] has no flop that is known after reset,\
+        and no other chain of $domain can give one"
+    }
+    set donor_order [lindex $orders $best_donor]
+    set position [lsearch -exact $donor_order $best]
+    lset orders $best_donor [lreplace $donor_order $position $position]
+    lset orders $chain [concat [lindex $orders $chain] [list $best]]
+    puts [format "Chain %s takes %s, %.1f um from its output port, from chain %s: its strip has no flop known after reset" \
+      [[lindex $scan_ins [expr {$port + $chain}]] getName] [$best getName] [microns $best_distance] \
+      [[lindex $scan_ins [expr {$port + $best_donor}]] getName]]
+  }
+
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set order [lindex $orders $chain]
 
     set scan_in [lindex $scan_ins $port]
     set scan_out [lindex $scan_outs $port]
