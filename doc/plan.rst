@@ -779,6 +779,21 @@ the one that 54% partition utilization gives with this RTL: a partition of
 RTL change needs a reason from a report, a review finding or a failing test,
 and the commit that makes it names that reason.
 
+One such change was made, to ``sample_input`` alone (commits fe35f9d and
+19bf074), for this line of the top's sign-off report in run
+``bank_closure4``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.030459 ns, sample_in_valid to
+        u_sample_input/west_data[331]$_DFF_P_/D; 6 of 5763 endpoints miss
+
+``sample_in_valid`` enabled all 512 west capture registers inside the
+port's stage. It now goes into its own capture register, and the zeroing of
+invalid samples is done between the capture and the spine register. The
+function, the latency, the ports and the partition's RTL and outline are
+unchanged.
+
 Profile count
 ~~~~~~~~~~~~~
 
