@@ -299,3 +299,43 @@ each run that decided something is linked in the last column.
      - none in 227 sampled windows
      - 2,640 (top cells)
      - bank_closure4.rst
+   * - channel release run for bank_closure5
+     - nco_channel
+     - sign-off with ``--release``, SIGNOFF PASS
+     - +4.0
+     - 0
+     - +10.9
+     - 0
+     - clean
+     - 3,743 (cells)
+     - bank_closure5.rst
+   * - bank_closure5, global route (flow)
+     - nco_bank
+     - global route, after the RTL change of sample_input
+     - -24.9
+     - -208.2
+     - +6.1
+     - 0
+     - not routed
+     - 2,663 (top cells)
+     - bank_closure5.rst
+   * - bank_closure5, route before ECO (flow)
+     - nco_bank
+     - detailed route
+     - -17.3
+     - -142.6
+     - +5.2
+     - 0
+     - 0 router markers
+     - 2,663 (top cells)
+     - bank_closure5.rst
+   * - bank_closure5, ECO round 1 (flow)
+     - nco_bank
+     - routed again
+     - +32.4
+     - 0
+     - +4.6
+     - 0
+     - 0 router markers
+     - 2,675 (top cells)
+     - bank_closure5.rst
