@@ -1,7 +1,12 @@
 # ECO of the routed top, between detailed route and fill. Each round judges
 # the previous route on its own extraction, repairs on it, and routes the
 # whole top again with M7 open over the partitions (about an hour on 14
-# threads). The chain to fill has rounds 1 and 2 (run bank_closure4).
+# threads). The chain to fill has round 1 alone (run bank_closure5): after
+# the RTL change of sample_input, round 1 met every path group of the flow,
+# and round 2, which repairs on round 1's extraction and routes the whole top
+# globally afresh, left hold at FF at -4.2 ps and as many slew misses. Round 2
+# is a target of its own (make nco_bank-eco2); it was the chain's second
+# round in run bank_closure4.
 #
 # Round 3 repairs once more on the legal placement of its new cells; it was
 # the last round of the chain in runs bank_closure2 and bank_closure3, whose

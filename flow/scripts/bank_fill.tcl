@@ -1,6 +1,6 @@
 # Filler cells in every gap of the rows, after the top's ECO
 source [file join [file dirname [info script]] common.tcl]
-load_stage 5_2_eco2.odb
+load_stage 5_2_eco1.odb
 
 filler_placement $::env(FILL_MASTERS)
 check_placement -verbose
