@@ -169,3 +169,62 @@ nets from the spine registers to the partitions:
 scan flop has only QN), at x = 23.4 um, driving that bit to ``u_channel1``.
 The chain to fill therefore goes on through round 2, as the flow has it,
 which repairs on round 1's extraction and routes the whole top again.
+
+ECO round 2, and the chain cut back to round 1
+----------------------------------------------
+
+Stage ``5_2_eco2`` (85 minutes) found on round 1's extraction 47 slew misses
+at its margin (33 buffers in 46 nets, one cell resized) and 15 hold
+endpoints (19 buffers): 52 cells added, one resized. It routed the whole top
+globally afresh with no overflow, and its detailed route went from 5,368
+violations through 610, 458 and 46, held at 9 and then 6 through the
+stubborn tiles passes, and ended at none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round 2
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Slew pins SS / FF
+   * - before (round 1 routed)
+     - +32.4
+     - 0
+     - +4.6
+     - 2 / 0
+   * - repaired (estimate)
+     - +32.4
+     - 0
+     - +15.0
+     -
+   * - routed
+     - +15.0
+     - 0
+     - -4.2
+     - 2 / 0
+
+Round 2 mended the two pins of round 1, and its new route left two others
+over the limit (``u_sample_input/_2608_/Y`` 344.5 ps, the inverter of
+another spine register at the west end, and ``wire8328/A`` 323.1 ps), with
+less setup slack and a hold miss at FF. Round 1 is the better database, so
+the chain to fill now ends at round 1 (``flow/bank_stages.mk``,
+``flow/scripts/bank_fill.tcl``), and round 2 is a target of its own. The
+stage stamps of fill and final follow from that change; nothing was
+restamped by hand.
+
+Final database (stage ``6_final``, from round 1 after fill): setup +30.7 ps
+at SS, hold +4.6 ps at FF, and the two slew pins of round 1 (337.5 and
+333.7 ps at SS). These two pins go into ``signoff/pending`` as
+``nco_bank:electrical``, and the row ``nco_bank:slack`` was taken out before
+the sign-off run, since the flow's final slack of the earlier runs came
+within 1 ps of sign-off's.
+
+The spine register of ``spine_data[66]`` stands at x = 21.4 um, beside the
+west capture registers, and its QN inverter drives that bit to
+``u_channel1``, whose pins begin at x = 111.9 um. Over all 512 spine
+registers the mean x is 133.4 um, and over the capture registers 100.2 um
+(read from the final database). A placement that keeps each spine register
+toward the partition that it feeds, or a driver sized to the spine's length
+on each ``spine_data`` bit before routing, is the fix at the cause; neither
+was tried in this run.
