@@ -36,14 +36,18 @@ database that ``make`` builds; ``make handoff`` has written its views.
 
 Run ``bank_closure4`` (runs/bank_closure4.rst) then built both levels again
 from synthesis, with the nets that cross a row of partitions routed over
-the partitions on M7. That database is what ``make`` builds now. Its top
-keeps the outline, pins and chains below; its open checks (setup and hold
-on the west sample ports) are in signoff/pending. Its flat clock latency
-over the 18,523 registers of ``clk`` is 364.9 to 446.3 ps at SS and 223.8 to
-264.3 ps at FF, and over the 88 of ``ctrl_clk`` 88.7 to 137.5 ps at SS
-(``make flat-timing``). ``make handoff`` was not run on it, so the views and
-the figures below stay those of bank_closure until a release is made from
-it.
+the partitions on M7, and run ``bank_closure5`` (runs/bank_closure5.rst)
+built the top again after one RTL change of ``sample_input``:
+``sample_in_valid`` now goes into its own capture register, and invalid
+samples are zeroed between the capture and the spine register. The port
+behaviour, the latency and the pins are unchanged. That database is what
+``make`` builds now. The top's sign-off run on it gives SIGNOFF OPEN with one
+open check, electrical (two pins over the slew limit at SS, on nets from
+spine registers to the partitions, listed in signoff/pending); slack passes
+on every item, with setup +37.9 ps at SS and hold +4.6 ps at FF. No release
+has been made from it, so the views of release 1.0 stay those of
+bank_closure. Where a table below gives a figure of bank_closure5, the row
+or the run column says so; the rest stay those of bank_closure.
 
 Every figure below names its run.
 
@@ -177,6 +181,16 @@ from its ``clk`` pin (channel_closure). The skew over all ``clk`` registers of
 the hierarchy is 83.6 ps at SS, against the specification's 100 ps
 (bank_closure). The two clocks are asynchronous to each other in ``func``. In
 ``shift`` both pins take the one 100 MHz test clock.
+
+In bank_closure5 the register nearest the mean arrival, from which the port
+budgets count, is clocked 382.6 ps after the ``clk`` pin at SS and 234.9 ps
+at FF, and 101.6 and 64.0 ps after the ``ctrl_clk`` pin (sign-off's timing
+reports). Over all registers of the hierarchy ``clk`` arrives 340.5 to
+444.6 ps after its pin at SS and 211.3 to 258.0 ps at FF, and ``ctrl_clk``
+87.6 to 153.3 ps and 50.9 to 97.1 ps (``make flat-timing``). The skew of
+``clk`` at SS is 104.1 ps, over the specification's 100 ps, because the core
+reset synchronizer is clocked 34 ps after every other register; it is listed
+in signoff/pending.
 
 Resets
 ------
@@ -365,6 +379,11 @@ scales the sum by 1.25.
      - 2.33%
      - ``make ir-budget``
 
+In bank_closure5 the whole bank takes 185.5 mW on the virus workload, and
+the top drops 1.66% on ``VDD`` and 1.64% on ``VSS``; with the partition's
+run, ``make ir-budget`` gives 2.328% and 2.331% at 1.25 times the virus
+power.
+
 In bank_signoff the top's power and IR checks stopped before they ran, on a
 power setting that names the SRAM as a macro of the top, where it lies inside
 the partitions. Run again on that database with locked limits that no longer
@@ -416,6 +435,11 @@ bank_closure (``make sim-checks``). Channel c's six chains use
      - 86
      - no
      - bank_closure
+
+In bank_closure5 the top's chains 48 to 55 hold 315, 316, 315, 316, 314,
+317, 316 and 86 flops, and chains 48, 50 and 53 invert (placement log and
+``make sim-checks``). Chain 53's strip of the die held no flop known after
+reset, so stitching gave it a west capture register from chain 52.
 
 The chains hold 18,607 flops in all. To shift, ``scan_en`` and ``test_mode``
 are held at 1, both resets are held high, and ``clk`` and ``ctrl_clk`` are

@@ -228,3 +228,94 @@ registers the mean x is 133.4 um, and over the capture registers 100.2 um
 toward the partition that it feeds, or a driver sized to the spine's length
 on each ``spine_data`` bit before routing, is the fix at the cause; neither
 was tried in this run.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/nco_bank.toml -j 11 --record`` on the final database
+(about 74 minutes, the drc check the longest):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3470 s
+           note: the deck ran on 227 of the die's 1134 windows; --seed draws others
+   OPEN  electrical   11 of 13 items passed, 559 s
+   PASS  slack        33 of 33 items passed, 559 s
+   PASS  ir           2 of 2 items passed, 1162 s
+   SIGNOFF OPEN nco_bank (not signed off): 28 passed; open: electrical; not
+     applicable: frozen, antenna, rebuilt, faults, record
+   figures: cell_area_um2=2675.4 wire_length_um=3.3606e+05 power_mw=185.51
+     setup_slack_ns=0.037888 hold_slack_ns=0.00456 timed_endpoints=11932
+
+Slack passes on all 33 items, the first time at the top. The worst paths,
+from the run's ``timing/func`` reports:
+
+.. code-block:: text
+
+   setup/func/SS +37.9 ps: scan_in[12] (input delay 376 ps from the mean
+     arrival, 783.5 ps) -> u_channel2/scan_in[0], arrival 1088.6 ps,
+     required 1126.5 ps (the partition's view)
+   hold/func/FF +4.6 ps: u_sample_input/spine_data[223]/QN ->
+     u_sample_input/west_data[228]/SI, a scan connection in the spine
+     (clock 217.3 ps, arrival 247.7 ps)
+
+and of the partition (run ``channel_closure``, the same database):
+
+.. code-block:: text
+
+   setup/func/SS +4.0 ps: timebase[14] -> timebase_q[14]
+   hold/func/FF +10.9 ps: u_regs/load_pointer[6] -> u_sram1/u_ram
+
+Electrical is open on the two slew pins of round 1, as the flow's extraction
+had them, and stands in ``signoff/pending``:
+
+.. code-block:: text
+
+   fail slew/func/SS: 2 pins over; worst u_sample_input/_2610_/Y 0.3375 ns
+        (at most 0.32), wire8328/A 0.3337 ns (at most 0.32)
+
+The run read the pending row in an earlier wording, written before the
+spine register's place had been read from the database; the committed row
+gives the place as read (x = 21.4 um).
+
+Static drop is 1.66% on VDD and 1.64% on VSS at 185.5 mW of virus power
+(``ir/VDD.log``, ``ir/VSS.log``), and ``make ir-budget`` adds the
+partition's run to 2.328% and 2.331% at 1.25 times that power (limit 3%). The drop maps ``doc/images/nco_bank_drop_VDD.png`` and
+``doc/images/nco_bank_drop_VSS.png`` were drawn again from this run.
+
+Own checks on the new databases
+-------------------------------
+
+``make sim-checks`` passed on the final netlists of both levels: 56 of 56
+chains shift (18,607 flops), no output unknown after reset, and the BIST of
+the flat netlist reports the stuck cell and the aliased address.
+``make bad-inputs`` passed before the rebuild, on the databases of
+``bank_closure4``.
+
+``make flat-timing`` read sign-off's netlists and parasitics of both levels:
+
+.. code-block:: text
+
+   RESULT flat_setup_SS_func +10.3ps >=0.0ps PASS
+   RESULT flat_hold_SS_func +34.4ps >=0.0ps PASS
+   RESULT flat_skew_clk_SS_func 104.1ps <=100.0ps FAIL (18523 registers, latency 340.5 to 444.6 ps)
+   RESULT flat_skew_ctrl_clk_SS_func 65.6ps <=100.0ps PASS (88 registers, latency 87.6 to 153.3 ps)
+   RESULT flat_setup_FF_func +188.7ps >=0.0ps PASS
+   RESULT flat_hold_FF_func +4.6ps >=0.0ps PASS
+   RESULT flat_skew_clk_FF_func 46.7ps <=100.0ps PASS (18523 registers, latency 211.3 to 258.0 ps)
+   RESULT flat_skew_ctrl_clk_FF_func 46.2ps <=100.0ps PASS (88 registers, latency 50.9 to 97.1 ps)
+   Worst setup path: scan_in[12] -> u_channel2/sample_q[15]$_SDFF_PP0_/SI, +10.3 ps
+   Worst hold path: scan_in[51] -> u_sample_input/spine_data[137]$_DFF_P_/SI, +34.4 ps
+
+The two "Worst" lines are the SS run's. The shift runs give the same skew and
+hold, and pass setup and the bypass
+check. Setup and hold now meet through the hierarchy. The clk skew at SS
+misses by 4.1 ps: the partitions' registers lie at 363.9 to 399.1 ps, the
+top's at 340.5 to 444.6 ps, and the two latest are the core reset
+synchronizer ``u_reset/u_core_sync`` (first and second, 444.5 and
+444.6 ps in sign-off's SS run), 34 ps after every other register, the next
+being ``u_hop_request/capture_channels[4]`` at 410.3 ps. The earliest is
+``u_combiner/component[0].west_pair[17]`` at 340.5 ps. Without the
+synchronizer the hierarchy would span 340.5 to 410.3 ps (69.8 ps). The miss
+stands in ``signoff/pending`` as ``flat_timing``; the synchronizer's two
+flops on a leaf nearer the mean arrival is the fix, not tried in this run.

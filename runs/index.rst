@@ -339,3 +339,23 @@ each run that decided something is linked in the last column.
      - 0 router markers
      - 2,675 (top cells)
      - bank_closure5.rst
+   * - bank_closure5, ECO round 2 (flow), outside the chain
+     - nco_bank
+     - routed again
+     - +15.0
+     - 0
+     - -4.2
+     - 0
+     - 0 router markers
+     - 2,679 (top cells)
+     - bank_closure5.rst
+   * - bank_closure5
+     - nco_bank
+     - sign-off, SIGNOFF OPEN (electrical on the pending list)
+     - +37.9
+     - 0
+     - +4.6
+     - 0
+     - none in 227 sampled windows
+     - 2,675 (top cells)
+     - bank_closure5.rst

@@ -11,7 +11,7 @@ with 16 SRAMs in all.
 
 ![nco_bank routed](doc/images/nco_bank_routed.png)
 
-The picture is the routed top (run `bank_closure4`), with the eight partitions
+The picture is the routed top (run `bank_closure5`), with the eight partitions
 as blocks and the top's own cells in the spine between the rows. The routed
 partition is in [doc/images/nco_channel_routed.png](doc/images/nco_channel_routed.png)
 (run `channel_closure`).
@@ -24,42 +24,45 @@ and what chip integration needs is in [doc/integration.rst](doc/integration.rst)
 ## Status
 
 The design is **not signed off**: the partition `nco_channel` signs off
-(SIGNOFF PASS, also with `--release`), and the top `nco_bank` does not.
+(SIGNOFF PASS, also with `--release`), and the top `nco_bank` does not. Its
+sign-off run in run `bank_closure5` gives SIGNOFF OPEN with one open check,
+electrical: two pins over the 0.32 ns slew limit at SS (337.5 and 333.7 ps),
+on nets from spine registers to the partitions. Setup, hold, clocks,
+crossings, power, IR drop, LVS and routing pass at the top, and slack passes
+on all 33 items (setup +37.9 ps at SS, hold +4.6 ps at FF). The item stands
+in [signoff/pending](signoff/pending) with its figure and cause.
 Release 1.0 stands on the databases of runs `channel_closure` and
 `bank_closure` (see [CHANGES.rst](CHANGES.rst) and
-[runs/closure.rst](runs/closure.rst)). The RTL is frozen at commit abfb846
-(see [doc/plan.rst](doc/plan.rst), RTL freeze), with a partition of 93.312 x
-93.150 um and a die of 418.608 x 261.630 um (109,520 um2). Both levels are
-built to GDS by our own stages, and every miss stands in
-[signoff/pending](signoff/pending) with its figure and cause.
+[runs/closure.rst](runs/closure.rst)); no release has been made from
+`bank_closure5`. The RTL was frozen at commit abfb846 and changed once since,
+in `sample_input` alone, for a line of the top's sign-off report (commits
+fe35f9d and 19bf074; see [doc/plan.rst](doc/plan.rst), RTL freeze). The
+partition is 93.312 x 93.150 um and the die 418.608 x 261.630 um
+(109,520 um2).
 
-What `make` builds from main now is run `bank_closure4`
-([runs/bank_closure4.rst](runs/bank_closure4.rst), flow at commit 10f85c5):
-both levels rebuilt from synthesis, with the top's global route taking the
-nets that cross a row of partitions straight over it on M7. In every earlier
-route the global router had taken them down the channels or round the die,
-since it counts the top layer of its range over a block as blocked; M8 now
-joins its range at no capacity. Every scan-connection miss and every slew
-miss of runs `bank_closure2` and `bank_closure3` is gone. The top's sign-off
-run on it leaves setup at SS (-30.5 ps, 6 endpoints) and hold at FF
-(-3.9 ps, 4 endpoints), all on the west sample ports: `sample_in_valid`
-reaches the enables of the west capture registers through four buffers in
-series, and those registers have their own branch of the clock tree while
-the port budget counts from the mean arrival. Flat timing of both levels
-misses on the same ports (-21.0 ps setup at SS, -9.7 ps hold at FF).
-Its whole sign-off run gives SIGNOFF OPEN: 28 checks pass, DRC among them
-in 227 sampled windows, and the one failing check, slack, is on the pending
-list. `make handoff` has not been run on this database, so the hand-off
-views and [doc/integration.rst](doc/integration.rst) are still those of
-release 1.0.
+What `make` builds from main now is run `bank_closure5`
+([runs/bank_closure5.rst](runs/bank_closure5.rst), flow at commit 976759a):
+the partition of run `bank_closure4`, and the top built again from synthesis
+after `sample_in_valid` stopped enabling the 512 west capture registers
+inside its port stage, which was the top's setup and hold miss on the west
+sample ports in run `bank_closure4`. The chain to fill now ends at ECO round
+1; round 2 left hold at FF at -4.2 ps in the flow and is a target of its
+own. `make sim-checks` passes on the new final netlists. Flat timing of both
+levels (`make flat-timing`) meets setup and hold at both corners in both
+modes, and misses the 100 ps clock skew on `clk` at SS by 4.1 ps (104.1 ps:
+the top's core reset synchronizer is clocked 34 ps after every other
+register), also listed in signoff/pending. One `make signoff`
+from a clean checkout has not been run on this commit: its steps ran as
+separate makes, and the partition was not rebuilt, since neither its RTL nor
+its scripts' effect changed (runs/bank_closure5.rst, Partition).
 
 Figures of the partition come from run `channel_closure` (flow at commit
-dacfb7e), which run `bank_closure4` rebuilt with the same figures. Figures
-of the top come from run `bank_closure4` (flow at commit 10f85c5) where the
-row names it, else from run `bank_closure` (release 1.0, flow at commit
-5937a6a), whose database `make` no longer builds. The top's sign-off figures
-come from its whole run on that database. Figures marked (flow) are the
-flow's own extraction and timing.
+dacfb7e), which runs `bank_closure4` and `bank_closure5` use unchanged.
+Figures of the top come from run `bank_closure5` (flow at commit 976759a)
+where the row names it, else from run `bank_closure` (release 1.0, flow at
+commit 5937a6a), whose database `make` no longer builds. The top's sign-off
+figures come from its whole run on that database. Figures marked (flow) are
+the flow's own extraction and timing.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
@@ -69,24 +72,24 @@ flow's own extraction and timing.
 | Coverage of lines and branches | 90% | 100.0% and 99.3% (partition), 100.0% and 99.2% (top) | channel_closure, dacfb7e; top fd8d5e2 |
 | Partition | sign-off | SIGNOFF PASS, and with `--release` | channel_closure, dacfb7e |
 | Partition cells | about 27,000 | 28,988 placed | channel_closure, dacfb7e |
-| Top cells | about 15,000 | 19,247 after ECO round 2 (flow) | bank_closure4, 10f85c5 |
-| Setup at SS, 5% OCV, 30 ps | met | +4.0 ps partition; top -30.5 ps on 6 of 5,763 endpoints, the worst behind `sample_in_valid` (miss) | channel_closure, dacfb7e; bank_closure4, 10f85c5 |
-| Hold at SS and FF, 8 ps | met | +10.9 ps partition; top -3.9 ps at FF on 4 west sample inputs (miss) | channel_closure, dacfb7e; bank_closure4, 10f85c5 |
-| Slew at most 0.32 ns | met | met at both levels | channel_closure, dacfb7e; bank_closure4, 10f85c5 |
-| Clock slew at most 60 ps | met | partition 20.4 ps; top met (sign-off's clocks check) | channel_closure, dacfb7e; bank_closure4, 10f85c5 |
+| Top cells | about 15,000 | 19,384 after ECO round 1, before fill (flow) | bank_closure5, 976759a |
+| Setup at SS, 5% OCV, 30 ps | met | +4.0 ps partition; +37.9 ps top | channel_closure, dacfb7e; bank_closure5, 976759a |
+| Hold at SS and FF, 8 ps | met | +10.9 ps partition; +4.6 ps top (at FF) | channel_closure, dacfb7e; bank_closure5, 976759a |
+| Slew at most 0.32 ns | met | met in the partition; top 2 pins over at SS, 337.5 and 333.7 ps (miss) | channel_closure, dacfb7e; bank_closure5, 976759a |
+| Clock slew at most 60 ps | met | partition 20.4 ps; top met (sign-off's clocks check) | channel_closure, dacfb7e; bank_closure5, 976759a |
 | Partition utilization | 54% | 53.99% (sign-off's placement figure) | channel_closure, dacfb7e |
 | Die aspect | about 1.6:1 | 1.60:1 (418.608 x 261.630 um) | bank_closure, 5937a6a |
 | Channels and margins | at most 12 um | 8.208 um channels, 10.368 and 10.260 um margins | bank_closure, 5937a6a |
 | Static IR drop, partition | 0.4% | 0.21% VDD, 0.23% VSS | channel_closure, dacfb7e |
-| Static IR drop, top | 2.0% | 1.66% VDD, 1.63% VSS at 185.1 mW of virus power | bank_closure4, 10f85c5 |
-| Both levels at 1.25 x virus power | 3% | 2.33% on each rail (`make ir-budget`) | channel_closure and bank_closure4 |
-| Clock skew through the hierarchy | at most 100 ps | 81.4 ps on clk over 18,523 registers, 48.9 ps on ctrl_clk (flat sta at SS) | bank_closure4 (`make flat-timing`), 10f85c5 |
-| Flat timing of both levels | no negative slack | setup -21.0 ps at SS, hold -9.7 ps at FF, both on the west sample ports (miss) | bank_closure4 (`make flat-timing`), 10f85c5 |
-| DRC, LVS, routing | clean | partition clean; top LVS and routing clean, DRC clean in 227 sampled windows | channel_closure, dacfb7e; bank_closure4, 10f85c5 |
-| Scan shift through every chain | pass | 56 of 56 chains of the flat final netlist | bank_closure4 (`make sim-checks`), 10f85c5 |
-| No unknown output after reset | pass | none unknown on the flat final netlist | bank_closure4 (`make sim-checks`), 10f85c5 |
-| BIST on the final netlist | passes | passes at both levels (sign-off's gatesim) | channel_closure and bank_closure4 |
-| BIST on a faulty SRAM | reports the fault | stuck cell and aliased address both reported on the flat final netlist | bank_closure4 (`make sim-checks`), 10f85c5 |
+| Static IR drop, top | 2.0% | 1.66% VDD, 1.64% VSS at 185.5 mW of virus power | bank_closure5, 976759a |
+| Both levels at 1.25 x virus power | 3% | 2.328% VDD, 2.331% VSS (`make ir-budget`) | channel_closure and bank_closure5 |
+| Clock skew through the hierarchy | at most 100 ps | 104.1 ps on clk over 18,523 registers at SS, the core reset synchronizer 34 ps after every other register (miss); 65.6 ps on ctrl_clk; 46.7 and 46.2 ps at FF | bank_closure5 (`make flat-timing`), 976759a |
+| Flat timing of both levels | no negative slack | setup +10.3 ps at SS, hold +4.6 ps at FF, in both modes | bank_closure5 (`make flat-timing`), 976759a |
+| DRC, LVS, routing | clean | partition clean; top LVS and routing clean, DRC clean in 227 sampled windows | channel_closure, dacfb7e; bank_closure5, 976759a |
+| Scan shift through every chain | pass | 56 of 56 chains of the flat final netlist | bank_closure5 (`make sim-checks`), 976759a |
+| No unknown output after reset | pass | none unknown on the flat final netlist | bank_closure5 (`make sim-checks`), 976759a |
+| BIST on the final netlist | passes | passes at both levels (sign-off's gatesim) | channel_closure and bank_closure5 |
+| BIST on a faulty SRAM | reports the fault | stuck cell and aliased address both reported on the flat final netlist | bank_closure5 (`make sim-checks`), 976759a |
 
 The run records are in [runs/](runs/index.rst), and the figures of each whole
 sign-off run are in [runs/signoff.csv](runs/signoff.csv).
@@ -100,7 +103,7 @@ ASAP7 platform, OpenROAD, Yosys, Verilator, KLayout and Python 3 with NumPy.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage at both levels, the partition through placement with the flow's checks, early sign-off of both levels, and the floorplan and scan rules (each also run once on targets it must fail) |
-| `make signoff` | both levels from a clean checkout to GDS, the partition's views, `signoff run` on the partition and then the top (figures to `runs/signoff.csv`), then the hand-off views, every own check and each own check on a bad input; its steps took about seven hours on 15 cores in run `bank_closure4`, where they ran as separate makes (the top's detailed route and its two ECO routes about three of them) |
+| `make signoff` | both levels from a clean checkout to GDS, the partition's views, `signoff run` on the partition and then the top (figures to `runs/signoff.csv`), then the hand-off views, every own check and each own check on a bad input; by the sum of its steps in runs `bank_closure4` (partition) and `bank_closure5` (top), where they ran as separate makes, it takes about six and a half hours on 15 cores, the top's detailed route and its ECO round about two and a half of them |
 | `make handoff` | the hand-off views of both levels in `build/handoff/` from the final databases and the sign-off runs, listed in `build/handoff/MANIFEST.txt`; it fails when an input is missing |
 | `make own-checks` | the own checks on what is built: flat timing of the hierarchy at SS and FF in both modes, SLVT share, partition utilization, channels and margins, die aspect, floorplan rules of both levels, the static IR drop of both levels added per rail at 1.25 times the virus power (`make ir-budget`), and `make sim-checks` |
 | `make sim-checks` | scan shift through every chain of the flat final netlist, the four-state simulation after reset, and BIST runs on SRAMs with a stuck cell and an aliased address |
