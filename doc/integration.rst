@@ -44,10 +44,11 @@ behaviour, the latency and the pins are unchanged. That database is what
 ``make`` builds now. The top's sign-off run on it gives SIGNOFF OPEN with one
 open check, electrical (two pins over the slew limit at SS, on nets from
 spine registers to the partitions, listed in signoff/pending); slack passes
-on every item, with setup +37.9 ps at SS and hold +4.6 ps at FF. No release
-has been made from it, so the views of release 1.0 stay those of
-bank_closure. Where a table below gives a figure of bank_closure5, the row
-or the run column says so; the rest stay those of bank_closure.
+on every item, with setup +37.9 ps at SS and hold +4.6 ps at FF. ``make
+handoff`` has written its views, but no release has been made from it, so
+release 1.0 stays that of bank_closure. Where the notes below give a figure
+of bank_closure5, the text or the run column says so; the rest stay those of
+bank_closure.
 
 Every figure below names its run.
 

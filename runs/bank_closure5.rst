@@ -255,9 +255,12 @@ from the run's ``timing/func`` reports:
    setup/func/SS +37.9 ps: scan_in[12] (input delay 376 ps from the mean
      arrival, 783.5 ps) -> u_channel2/scan_in[0], arrival 1088.6 ps,
      required 1126.5 ps (the partition's view)
-   hold/func/FF +4.6 ps: u_sample_input/spine_data[223]/QN ->
+   hold/func/FF +4.6 ps: u_control_port/u_flag_sync/first ->
+     u_control_port/u_ack_sync/first (ctrl_clk; launch clock 60.7 ps,
+     capture clock 102.9 ps through eco_clock8339, the clock buffer that
+     ECO round 1 put halfway to that flop)
+   next, +14.5 ps: u_sample_input/spine_data[223]/QN ->
      u_sample_input/west_data[228]/SI, a scan connection in the spine
-     (clock 217.3 ps, arrival 247.7 ps)
 
 and of the partition (run ``channel_closure``, the same database):
 
@@ -282,6 +285,31 @@ Static drop is 1.66% on VDD and 1.64% on VSS at 185.5 mW of virus power
 (``ir/VDD.log``, ``ir/VSS.log``), and ``make ir-budget`` adds the
 partition's run to 2.328% and 2.331% at 1.25 times that power (limit 3%). The drop maps ``doc/images/nco_bank_drop_VDD.png`` and
 ``doc/images/nco_bank_drop_VSS.png`` were drawn again from this run.
+
+Hand-off views
+--------------
+
+``make handoff`` then wrote the views of both levels from these databases
+and sign-off runs (``build/handoff/MANIFEST.txt``, "Complete", at commit
+d090175; not committed). The top's, with their sizes in bytes:
+
+.. code-block:: text
+
+   nco_bank.gds            141,135,760  (the partitions merged in)
+   nco_bank.lef                142,935
+   nco_bank.v                3,177,857
+   nco_bank_{slow,typical,fast}.lib   587,035 / 586,334 / 585,934
+   nco_bank_{slow,typical,fast}.spef  48,776,738 each (one set of RC rules)
+   nco_bank_{func,shift}.sdc         3,581 / 2,867
+   nco_bank_virus.saif       4,330,489
+   reports/summary.txt, timing/{func,shift}/{SS,TT,FF}/{setup,hold}.rpt, ir/{VDD,VSS}.log
+
+The partition's views are those of its database of ``bank_closure4``
+(``nco_channel.gds`` 48,243,342 bytes, ``nco_channel.lef`` 42,940). The
+top's summary gives the insertion at its registers: on ``clk`` 340.5 to
+444.6 ps (mean 382.6) at SS and 211.3 to 258.0 ps (mean 234.9) at FF, on
+``ctrl_clk`` 87.6 to 153.3 ps (mean 100.6) at SS and 50.9 to 97.1 ps (mean
+62.4) at FF.
 
 Own checks on the new databases
 -------------------------------
