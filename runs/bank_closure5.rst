@@ -318,7 +318,7 @@ Own checks on the new databases
 chains shift (18,607 flops), no output unknown after reset, and the BIST of
 the flat netlist reports the stuck cell and the aliased address.
 ``make bad-inputs`` passed before the rebuild, on the databases of
-``bank_closure4``.
+``bank_closure4``, and again on those of this run after the hand-off.
 
 ``make flat-timing`` read sign-off's netlists and parasitics of both levels:
 
