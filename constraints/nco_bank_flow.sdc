@@ -51,11 +51,22 @@ set_output_delay {*}$control_edge -min 0 [get_ports {reg_ack reg_rdata*}]
 # static in every mode, so they get the whole period.
 set_input_delay {*}$core_edge 0 [get_ports {scan_en test_mode}]
 
-# North: scan chain ends keep the shift mode's 40% of the period
-set_input_delay {*}$core_edge -max 376 [get_ports scan_in*]
-set_input_delay {*}$core_edge -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_edge -max 376 [get_ports scan_out*]
-set_output_delay {*}$core_edge -min 0 [get_ports scan_out*]
+# North: scan chain ends keep the shift mode's 40% of the core period.
+# Chain 55 is the ctrl_clk chain, so its ends count from ctrl_clk.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 55} {incr chain} {
+  lappend core_scan_inputs {*}[get_ports "scan_in\[$chain\]"]
+  lappend core_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
+set_input_delay {*}$core_edge -max 376 $core_scan_inputs
+set_input_delay {*}$core_edge -min 0 $core_scan_inputs
+set_output_delay {*}$core_edge -max 376 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_input_delay {*}$control_edge -max 376 [get_ports {scan_in[55]}]
+set_input_delay {*}$control_edge -min 0 [get_ports {scan_in[55]}]
+set_output_delay {*}$control_edge -max 376 [get_ports {scan_out[55]}]
+set_output_delay {*}$control_edge -min 0 [get_ports {scan_out[55]}]
 
 # Every crossing between the clocks enters a two-flop synchronizer or is data
 # held stable while a synchronized handshake qualifies it. Each path is bounded

@@ -29,11 +29,16 @@ source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival clk]
 set control_edge [at_mean_arrival ctrl_clk]
 
-# Core clock ports, 40% of the shift period each way
-set core_inputs [get_ports {rst_n scan_in* sample_in_* hop_req_*}]
+# Core clock ports, 40% of the shift period each way. Chain 55 is the
+# ctrl_clk chain, so its two ends go with the control clock ports.
+set core_inputs [get_ports {rst_n sample_in_* hop_req_*}]
+set core_outputs [get_ports {dac_* hop_status_*}]
+for {set chain 0} {$chain < 55} {incr chain} {
+  lappend core_inputs {*}[get_ports "scan_in\[$chain\]"]
+  lappend core_outputs {*}[get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$core_edge -max 4000 $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
-set core_outputs [get_ports {scan_out* dac_* hop_status_*}]
 set_output_delay {*}$core_edge -max 4000 $core_outputs
 set_output_delay {*}$core_edge -min 0 $core_outputs
 
@@ -46,11 +51,12 @@ set_false_path -from [get_ports {rst_n ctrl_rst_n}] \
   -to [get_pins {u_reset/u_core_sync/*/RESETN u_reset/u_ctrl_sync/*/RESETN}]
 
 # Control clock ports
-set control_inputs [get_ports {ctrl_rst_n reg_req reg_write reg_addr* reg_wdata*}]
+set control_inputs [get_ports {ctrl_rst_n reg_req reg_write reg_addr* reg_wdata* scan_in[55]}]
 set_input_delay {*}$control_edge -max 4000 $control_inputs
 set_input_delay {*}$control_edge -min 0 $control_inputs
-set_output_delay {*}$control_edge -max 4000 [get_ports {reg_ack reg_rdata*}]
-set_output_delay {*}$control_edge -min 0 [get_ports {reg_ack reg_rdata*}]
+set control_outputs [get_ports {reg_ack reg_rdata* scan_out[55]}]
+set_output_delay {*}$control_edge -max 4000 $control_outputs
+set_output_delay {*}$control_edge -min 0 $control_outputs
 
 # Chains stay within one clock domain, and the functional crossings are not
 # used while shifting. They stay bounded to one shift period and have no hold

@@ -116,7 +116,8 @@ specification's, counted as described under Clocks.
      - M5
      - x = 129.708 to 288.876
      - ``reg_*`` 4.0 ns each way on ``ctrl_clk``, scan ports 376 ps on
-       ``clk``
+       ``clk`` (``scan_in[55]`` and ``scan_out[55]``, the ``ctrl_clk``
+       chain, on ``ctrl_clk``)
    * - Over the die
      - ``VDD``, ``VSS``
      - M9
@@ -124,7 +125,8 @@ specification's, counted as described under Clocks.
      -
 
 The pin positions are those of the final DEF of bank_closure. In ``shift``
-every port has 4.0 ns each way on the 10 ns clock. In ``func`` each reset pin
+every port has 4.0 ns each way on the 10 ns clock of its chain, which for
+``scan_in[55]`` and ``scan_out[55]`` is ``ctrl_clk``. In ``func`` each reset pin
 must reach its synchronizer within one period of its own clock, with no hold
 check. The bank was timed with every input driven by ``BUFx4_ASAP7_75t_R`` and
 every output loaded with 5 fF, so a chip that drives or loads a pin more

@@ -83,11 +83,3 @@ to = ["u_reset.u_ctrl_sync.first", "u_reset.u_ctrl_sync.second"]
 modes = ["func"]
 reason = "control reset pin, asserted asynchronously and released through reset_sync"
 
-
-# Scan output of the ctrl_clk chain
-[[crossing]]
-scheme = "other"
-from = ["u_control_port.reg_rdata"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out[55] ends the ctrl_clk chain on the reg_rdata flop that stitching puts last, and carries no data with scan_en low; in shift both clock ports run the one test clock"
