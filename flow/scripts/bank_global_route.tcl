@@ -27,7 +27,12 @@ report_corners "Global route, before repair"
 # and the control port). Nets over the partitions can only take M7, which the
 # placement's estimate doesn't know, so slew is repaired here too. The nets
 # that repair touched are routed again.
-repair_design -slew_margin 10 -cap_margin 10
+#
+# Slew is repaired to 25% under the limit, as in the ECO rounds. At 10%, the
+# detailed route of run bank_closure5 had 17 pins over 0.32 ns at SS, and
+# round 1, which repairs at 25%, found 89 misses of its target there and left
+# two pins over the limit.
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 global_route -start_incremental
