@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Generates tests/cases/*.txt, the stimulus and expected data of the nco_bank testbench, from model/nco_model.py."""
+"""Generates tests/cases/*.txt, the stimulus and expected data of the nco_bank and nco_channel testbenches, from model/nco_model.py."""
 
 import copy
 import os
@@ -145,7 +145,9 @@ class Case:
                                         bist ADDR (a BIST start that is accepted),
                                         poll ADDR MASK VALUE LIMIT(d), wait CYCLES(d), timebase,
                                         and status PROFILES ERRORS for the hop_status pins
-    corereset                           the bench resets the core, the model starts afresh
+    corereset [PULSE(d)]                the bench resets the core, the model starts afresh; with
+                                        PULSE, by an rst_n pulse of that many ps that falls just
+                                        after a rising clk edge
     measure AMPLITUDE(d) SPACING(d)     the next stream measures the hop latency
     stream TAG0(d) LENGTH(d) SEED       a stream of cycles K(d) = 0 .. LENGTH - 1 with tags TAG0 + K:
       hop K MASK PROFILE SAMPLE RESET     fast hop of tag TAG0 + K
@@ -239,9 +241,9 @@ class Case:
             self.bank.cycle(self.tag & 0x1FFFFFF)
             self.tag += 1
 
-    def core_reset(self, first_tag=0):
+    def core_reset(self, first_tag=0, pulse_ps=None):
         """The bench resets the core here; the model starts afresh at first_tag."""
-        self.lines.append("corereset")
+        self.lines.append("corereset" if pulse_ps is None else "corereset %d" % pulse_ps)
         self.bank = nco_model.Bank()
         self.tag = first_tag
         self.anchor = first_tag
@@ -1298,6 +1300,8 @@ def resets(rng):
     case.ops([("r", offset_addr(5, 2)), ("r", nco_model.REG_GAIN), ("status",)])
 
     shaper_reset(case)
+    for width in PULSE_WIDTHS:
+        pulse_reset(case, rng, width)
     return case
 
 
@@ -1364,11 +1368,130 @@ def shaper_reset(case):
     case.ops([("r", freq_addr(0, 0)), ("r", nco_model.REG_GAIN), ("status",)])
 
 
+# rst_n pulses in ps, each falling 50 ps after a rising clk edge: one ends before the
+# falling edge and one after it
+PULSE_WIDTHS = (150, 650)
+PULSE_CUT = 130
+# The control side learns of a core reset three ctrl_clk edges after it, and a transfer
+# that it starts before then ends as dropped, so the write waits about 45 ns.
+PULSE_WRITE = 48
+PULSE_AMPLITUDE = 20000
+
+
+def pulse_reset(case, rng, width_ps):
+    """An rst_n pulse shorter than a clk cycle while channel 0 plays a frequency word with
+    nonzero low bits.
+
+    No edge samples the pulse low, yet the synchronizer holds the top in reset for two
+    cycles and the spine reset register the partitions. Profile 0 then plays from the reset
+    with no phase reset, and its new frequency word has low bits, so any phase from before
+    the pulse left in the error feedback would show in the tone.
+    """
+    shaped = 0x01230000 | (rng.getrandbits(2) << 14) | rng.randrange(1, 1 << 14)
+    case.ops([("w", nco_model.REG_GAIN, 0x4000), ("w", freq_addr(0, 0), shaped)])
+
+    before = Stream(PULSE_CUT + 40, 0x5EED0050 + width_ps)
+    before.inputs_from(0, 0, INPUT_CONSTANT, 0, PULSE_AMPLITUDE, 0)
+    reset_all_profiles(before, range(1), mask=0x01)
+    before.cut(PULSE_CUT)
+    before.signatures(0, PULSE_CUT + 24)
+    case.stream(before)
+    feedback = case.last_result["feedback"][PULSE_CUT][0]
+    assert feedback != 0, (case.name, "no feedback before the pulse")
+
+    case.core_reset(first_tag=-1, pulse_ps=width_ps)
+    after = Stream(PULSE_WRITE + EFFECT_LATE + 300, 0x5EED0060 + width_ps)
+    after.inputs_from(0, 0, INPUT_CONSTANT, 0, PULSE_AMPLITUDE, 0)
+    after.landing_write(PULSE_WRITE, freq_addr(0, 0), 0x00012345)
+    start = copy.deepcopy(case.bank)
+    case.stream(after, tag0=-1, after_reset=True)
+
+    stale = copy.deepcopy(start)
+    stale.channels[0].e = feedback
+    words = case.simulate(after, -1, after.ops, EFFECT, bank=stale)["words"]
+    differ = sum(1 for a, b in zip(words, case.last_result["words"]) if a != b)
+    assert differ >= 5, (case.name, "a feedback of %d shows in %d words" % (feedback, differ))
+
+    case.ops([("r", freq_addr(0, 0)), ("r", nco_model.REG_GAIN), ("status",)])
+
+
+# Partition resets of rst_n low for exactly one and two edges. The frequency write follows
+# CHANNEL_WRITE edges after the reset, and the partition's port does not fix the pair on
+# which it lands, so the case gives the data for each landing in a window around it.
+CHANNEL_RESET_CYCLES = (1, 2)
+CHANNEL_WRITE = 10
+CHANNEL_LENGTH = 200
+CHANNEL_LANDINGS = range(CHANNEL_WRITE - 2, CHANNEL_WRITE + 6)
+
+
+def pack_channel(samples):
+    (i0, q0), (i1, q1) = samples
+    mask = 0x1FFFF
+    return ((q1 & mask) << 51) | ((i1 & mask) << 34) | ((q0 & mask) << 17) | (i0 & mask)
+
+
+def channel_stream(seed, landing, freq, feedback=0):
+    """sample_out_data of one partition from the reset state, random full-scale input, and
+    FREQ[0] written before cycle landing."""
+    channel = nco_model.Channel()
+    channel.e = feedback
+    generator = Xorshift(seed, 0)
+    words = []
+    for k in range(CHANNEL_LENGTH):
+        if k == landing:
+            channel.set_freq(0, freq)
+        word = generator.next()
+        parts = [signed16(word >> (16 * n)) for n in range(4)]
+        (cos0, sin0), (cos1, sin1) = channel.step(k)
+        words.append(pack_channel((nco_model.mix(parts[0], parts[1], cos0, sin0),
+                                   nco_model.mix(parts[2], parts[3], cos1, sin1))))
+    return words
+
+
+def channel_resets(rng):
+    """Resets of one and of two cycles at the rst_n pin of one partition, for tb/nco_channel_tb.sv.
+
+    short CYCLES(d) FREQ PLAY(d) WRITE(d) FREQ SEED
+        FREQ[0] takes the first word and profile 0 plays PLAY cycles with random input, then
+        rst_n is low for CYCLES edges. With P0 the first edge at which rst_n is sampled high
+        again, the second word is written by a cfg_req at edge P0 + WRITE, and cycle K of the
+        expected data is the pair loaded at edge P0 + 8 + K, whose input is the random word
+        of channel 0 from SEED, as in the bank's cases.
+      land L(d)       expected data with the write landing on cycle L:
+      y WORD          sample_out_data of cycle K, one line per cycle from K = 0
+    end
+    """
+    case = Case("channel_resets", "Partition resets of one and two cycles with the error feedback in use.")
+    after = 0x00012345
+    for index, cycles in enumerate(CHANNEL_RESET_CYCLES):
+        before = (0x01234567 + rng.randrange(1, 1 << 14)) & 0xFFFFFFFF
+        assert before & 0x3FFF
+        play = rng.randrange(100, 151)
+        seed = 0x5EED0070 + index
+        case.lines.append("short %d %08x %d %d %08x %016x" % (cycles, before, play, CHANNEL_WRITE, after, seed))
+        for landing in CHANNEL_LANDINGS:
+            case.lines.append("land %d" % landing)
+            case.lines += ["y %017x" % word for word in channel_stream(seed, landing, after)]
+        case.lines.append("end")
+
+        # the feedback that profile 0 leaves before the reset would change the data
+        channel = nco_model.Channel()
+        channel.set_freq(0, before)
+        for k in range(play):
+            channel.step(k)
+        nominal = CHANNEL_WRITE
+        clean = channel_stream(seed, nominal, after)
+        stale = channel_stream(seed, nominal, after, channel.e)
+        differ = sum(1 for a, b in zip(clean, stale) if a != b)
+        assert differ >= 5, (case.name, "a feedback of %d shows in %d words" % (channel.e, differ))
+    return case
+
+
 def main():
     directory = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     os.makedirs(directory, exist_ok=True)
     builders = [workload, virus, latency, resets, schedule, registers, bist, phase, merge, overflow,
-                bist_fault]
+                bist_fault, channel_resets]
     for index, builder in enumerate(builders):
         case = builder(random.Random(1000 + index))
         path = case.write(directory)

@@ -159,6 +159,7 @@ module nco_bank_tb;
     int block_cut_count [MAX_BLOCKS];
     int block_measure_amplitude [MAX_BLOCKS];
     int block_land [MAX_BLOCKS];
+    int block_pulse [MAX_BLOCKS];
 
     int op_count = 0;
     int op_kind [MAX_OPS];
@@ -280,6 +281,10 @@ module nco_bank_tb;
             end else if (word == "corereset") begin
                 current = block_count++;
                 block_kind[current] = BLOCK_CORE_RESET;
+                block_pulse[current] = 0;
+                code = $sscanf(line, "corereset %d", a);
+                if (code == 1)
+                    block_pulse[current] = a;
             end else if (word == "measure") begin
                 code = $sscanf(line, "measure %d %d", a, b);
                 pending_measure = a;
@@ -1137,7 +1142,11 @@ module nco_bank_tb;
         if (hop_status_profile !== '0 || hop_status_error !== '0)
             fail($sformatf("hop_status %h/%h in reset, expected zero", hop_status_profile, hop_status_error));
         rst_n = 1'b1;
-        e0 = edge_count + 1;
+        core_released(edge_count + 1);
+    endtask
+
+    task automatic core_released(input longint first_high);
+        e0 = first_high;
         core_running = 1'b1;
         dac_quiet_to = e0 + 12;
         dac_check_from = e0 + 13;
@@ -1304,8 +1313,9 @@ module nco_bank_tb;
             check_timebase();
     endtask
 
-    // Resets: four core resets in transfers, nine control resets, all in traffic, and a
-    // core reset with the error feedback of channel 0 held far from zero
+    // Resets: four core resets in transfers, nine control resets, all in traffic, a core
+    // reset with the error feedback of channel 0 held far from zero, and two rst_n pulses
+    // shorter than a clk cycle while that feedback is in use
 
     int core_case = 0;
     int control_case = 0;
@@ -1322,7 +1332,10 @@ module nco_bank_tb;
                 b += 2;
                 if (block_kind[b - 1] != BLOCK_CORE_RESET || block_kind[b] != BLOCK_STREAM)
                     fail("resets: a core reset cut must be followed by a stream after the reset");
-                core_reset_case(b);
+                if (block_pulse[b - 1] > 0)
+                    pulse_reset_case(b, block_pulse[b - 1]);
+                else
+                    core_reset_case(b);
                 stream_ops(b);
                 end_stream(b);
             end else if (block_kind[b] == BLOCK_STREAM) begin
@@ -1450,6 +1463,23 @@ module nco_bank_tb;
                                dropped ? "was" : "was not"));
             expect_reg(12'h002, 32'h0, 32'h1);
         end
+        core_case++;
+    endtask
+
+    // An rst_n pulse that falls 50 ps after a rising edge and rises before the next, so no
+    // edge samples it low. The synchronizer's first flop still loads 1 at the next edge,
+    // which is E0, and the partitions get two cycles of reset.
+    task automatic pulse_reset_case(input int next_block, input int width_ps);
+        longint last_edge;
+        @(posedge clk);
+        #0.05;
+        last_edge = edge_count;
+        assert_core_reset();
+        #(real'(width_ps) / 1000.0);
+        rst_n = 1'b1;
+        core_released(last_edge + 1);
+        begin_stream(next_block, 1'b0);
+        $display("core reset %0d: rst_n pulse of %0d ps after edge %0d", core_case, width_ps, last_edge);
         core_case++;
     endtask
 
