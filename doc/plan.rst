@@ -794,6 +794,20 @@ invalid samples is done between the capture and the spine register. The
 function, the latency, the ports and the partition's RTL and outline are
 unchanged.
 
+A second change, to ``profile_select`` alone, was made for a failing run of
+the testbench (``nco_channel_tb +test=resets``):
+
+.. code-block:: text
+
+   BENCH FAIL: rst_n low for 1 edge: 91 of 200 pairs differ from the model
+
+A partition reset of one or two cycles left the selected words (stage 5) and
+the sample phases (stage 6) from before the reset, and the phase shaper's
+error register took them in once the reset ended. Both stages now reset to
+zero, which is what a longer reset flushes through them, so ``e`` starts
+from 0 after a reset of any length. The ports, the latency and the outline
+are unchanged.
+
 Profile count
 ~~~~~~~~~~~~~
 

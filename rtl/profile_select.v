@@ -172,22 +172,42 @@ module profile_select #(
     reg        selected_reset0;
     reg        selected_reset1;
 
+    // Stages 5 and 6 reset to the words that a reset flushes through them (every
+    // accumulator, frequency word and offset is 0 in reset), so the phase shaper's
+    // error register takes no phase from before a reset of one or two cycles.
     always @(posedge clk) begin
-        selected_acc0 <= or_acc0;
-        selected_acc1 <= or_acc1;
-        selected_freq1 <= or_freq1;
-        selected_offset0 <= or_offset0;
-        selected_offset1 <= or_offset1;
-        selected_reset0 <= land_reset0;
-        selected_reset1 <= land_reset1;
+        if (reset) begin
+            selected_acc0 <= 32'd0;
+            selected_acc1 <= 32'd0;
+            selected_freq1 <= 32'd0;
+            selected_offset0 <= 16'd0;
+            selected_offset1 <= 16'd0;
+            selected_reset0 <= 1'b0;
+            selected_reset1 <= 1'b0;
+        end else begin
+            selected_acc0 <= or_acc0;
+            selected_acc1 <= or_acc1;
+            selected_freq1 <= or_freq1;
+            selected_offset0 <= or_offset0;
+            selected_offset1 <= or_offset1;
+            selected_reset0 <= land_reset0;
+            selected_reset1 <= land_reset1;
+        end
     end
 
     // stage 6: sample phases
     always @(posedge clk) begin
-        phase0 <= selected_acc0 + {selected_offset0, 16'd0};
-        phase1 <= selected_acc1 + selected_freq1 + {selected_offset1, 16'd0};
-        phase_reset0 <= selected_reset0;
-        phase_reset1 <= selected_reset1;
+        if (reset) begin
+            phase0 <= 32'd0;
+            phase1 <= 32'd0;
+            phase_reset0 <= 1'b0;
+            phase_reset1 <= 1'b0;
+        end else begin
+            phase0 <= selected_acc0 + {selected_offset0, 16'd0};
+            phase1 <= selected_acc1 + selected_freq1 + {selected_offset1, 16'd0};
+            phase_reset0 <= selected_reset0;
+            phase_reset1 <= selected_reset1;
+        end
     end
 
 endmodule
