@@ -200,10 +200,11 @@ Resets
 
 Both resets are active low and asserted asynchronously, and each is released
 through a synchronizer in its own domain. Neither needs the other to be
-released first, because a register request waits while either reset is in
-effect. At power-up ``rst_n`` must be held low for at least 16 ``clk`` cycles
-and ``ctrl_rst_n`` for at least 4 ``ctrl_clk`` cycles, with both clocks
-running. E0 is the first ``clk`` edge at which ``rst_n`` is sampled high.
+released first, because the register port takes no transfer until both have
+been released. At power-up ``rst_n`` must be held low for at least 16 ``clk``
+cycles and ``ctrl_rst_n`` for at least 4 ``ctrl_clk`` cycles, with both
+clocks running. E0 is the first ``clk`` edge at which ``rst_n`` is sampled
+high.
 
 .. list-table::
    :header-rows: 1
@@ -226,6 +227,9 @@ running. E0 is the first ``clk`` edge at which ``rst_n`` is sampled high.
        with data that the numerics do not fix.
    * - E0+13
      - The first accepted sample reaches ``dac_data`` after this edge.
+   * - E0+67
+     - The register port takes transfers again within three ``ctrl_clk``
+       cycles after this edge.
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +245,9 @@ running. E0 is the first ``clk`` edge at which ``rst_n`` is sampled high.
        returns to its reset value, both schedule banks become IDLE and the
        timebase restarts. The hop SRAMs keep their contents.
      - Ends within 16 ``ctrl_clk`` cycles with ``reg_ack``, either normally or
-       as dropped (``reg_rdata`` 0, STATUS[0] set). It is never replayed.
+       as dropped (``reg_rdata`` 0, STATUS[0] set). It is never replayed. A
+       request that the port takes within three ``ctrl_clk`` cycles after the
+       fall also ends as dropped, and later ones wait.
    * - ``ctrl_rst_n``
      - The port goes idle at the third ``ctrl_clk`` edge after the fall, with
        ``reg_ack`` and ``reg_rdata`` 0, and ignores ``reg_req`` until

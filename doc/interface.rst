@@ -57,7 +57,8 @@ Top ports
      - 56
      - shift
      - chain inputs, channel c's six chains at [6c+5:6c], the top's eight at
-       [55:48]
+       [55:48]. Bit 55 is the top's ``ctrl_clk`` chain and is timed on
+       ``ctrl_clk``, every other bit on ``clk``
    * - ``scan_out``
      - out
      - 56
@@ -278,18 +279,21 @@ present the next transfer after that edge, and the port takes it as soon as it
 is idle again.
 
 Every address is acknowledged. Reserved addresses read 0 and ignore writes.
-Unused bits read 0, writes to read-only registers are ignored, and reads of
-write-only registers return 0.
+Unused bits read 0 and ignore writes. Writes to read-only registers are
+ignored, and reads of write-only registers return 0.
 
 A transfer takes about six ``ctrl_clk`` cycles (48 ns) from the rise of
 ``reg_req`` to the port being idle again. That figure is an estimate and is
 replaced by the one the testbench measures. Outside resets ``reg_ack`` comes
 within 16 ``ctrl_clk`` cycles of the later of the rise of ``reg_req`` and the
 previous ``reg_ack``. The port takes no transfer while ``ctrl_rst_n`` is in
-effect or while the core is in reset, and such a request waits. The 16-cycle
-bound then counts from the end of the reset (``ctrl_clk`` edge E0c+3 for the
-control reset, ``clk`` edge E0+3 for the core reset, with E0c defined as E0 on
-``ctrl_clk``).
+effect, and such a request waits. After a core reset the port takes no
+transfer until ``clk`` edge E0+67 and up to three ``ctrl_clk`` cycles more. A
+request raised before then waits, and only a transfer that the port has taken
+is open when a core reset asserts. The 16-cycle bound then counts from the end
+of the reset (``ctrl_clk`` edge E0c+3 for the control reset, ``clk`` edge E0+3
+for the core reset, with E0c defined as E0 on ``ctrl_clk``). After several
+resets, of either kind, it counts from the end of the last one.
 
 Register map
 ------------
@@ -345,12 +349,13 @@ Top registers
 
 STATUS[0] belongs to the ``ctrl_clk`` domain. It is set when a transfer ends as
 dropped (see Resets), and it is cleared when a read of STATUS completes
-normally, after that read has returned it. STATUS[1] is sticky and is set
-whenever the output saturation clamps a component of a DAC sample. STATUS[15:8]
+normally, after that read has returned it. STATUS[1] is sticky. It is set
+whenever the output saturation clamps a component of a DAC sample, at the
+``clk`` edge that loads the clamped pair into ``dac_data``. STATUS[15:8]
 equals ``hop_status_error``. The timebase counter reads 0 in the cycle after
-edge E0+3 and counts every cycle. A read of TIMEBASE returns its value at the
-``clk`` edge of the access, which lies between the rise of ``reg_req`` and
-``reg_ack``.
+edge E0+3 and counts every cycle. A read of TIMEBASE returns the count held up
+to the ``clk`` edge of the access, which lies between the rise of ``reg_req``
+and ``reg_ack``.
 
 Channel registers
 ~~~~~~~~~~~~~~~~~
@@ -411,6 +416,9 @@ Channel registers
      - RW
      - 0
      - [15:0] phase offset of profile p, for p below ``NUM_PROFILES``
+
+STATE[4:0] shows a landing from ``clk`` edge h + 3, where h = T + E0 + 4 for
+the landing pair's tag T.
 
 Offsets 0x07 to 0x3F, 0x40 + ``NUM_PROFILES`` to 0x5F and 0x60 +
 ``NUM_PROFILES`` to 0xFF are reserved. With 8 profiles FREQ spans 0x40 to 0x47
@@ -507,7 +515,8 @@ ARMED when the other bank ends starts in the cycle after the other's last
 entry. After entry 0, each entry is tested from the pair after the
 one in which the entry before it was consumed. A schedule whose entry 0 lies at
 least 64 sample times after the start and which has no two entries in one pair
-therefore lands every entry on its own sample.
+therefore lands every entry on its own sample. In sample times the start is
+2T, with T the tag of the hop captured at the start's ``clk`` edge.
 
 Example: late entry
 ~~~~~~~~~~~~~~~~~~~
@@ -564,8 +573,8 @@ is running. Otherwise it is refused with ERROR[6] and nothing changes. While
 the test runs, BIST[0] and STATE[9] read 1, and LOAD_DATA and ARM are refused.
 It takes exactly 2,561 cycles, counted from the ``clk`` edge at which the start
 takes effect to the edge at which BIST[0] and STATE[9] fall. When it ends,
-BIST[1] is set, BIST[2] tells whether any read mismatched, and both banks are
-IDLE with every word zero.
+BIST[1] is set and BIST[2] tells whether any read mismatched. Both banks are
+then IDLE with every word zero, and LOAD_ADDR keeps its value.
 
 Resets
 ------
@@ -583,7 +592,8 @@ accepts a transfer while the logic behind it is in reset.
 
 At power-up, ``rst_n`` must be held low for at least 16 ``clk`` cycles and
 ``ctrl_rst_n`` for at least 4 ``ctrl_clk`` cycles, with both clocks running.
-No output is then unknown.
+No output is then unknown. Outside power-up, either reset acts as described
+for a pulse of any length, even one shorter than a cycle of its clock.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -603,8 +613,11 @@ A transfer that is open when the core reset asserts ends within 16
 had finished it, it ends normally. Otherwise it ends as dropped, with
 ``reg_rdata`` 0 and STATUS[0] set. A dropped transfer is never replayed. A
 dropped write may have reached a hop SRAM before the reset, and any register it
-wrote is reset anyway. New transfers wait until the core reset has ended and
-the ``clk`` side has seen the request low.
+wrote is reset anyway. A request raised within three ``ctrl_clk`` cycles
+after ``rst_n`` falls may still be taken, and it then ends as dropped. A
+request still waiting from an earlier core reset may likewise be taken in
+those cycles and dropped. Any other request waits as described under Register
+port.
 
 Control reset alone
 ~~~~~~~~~~~~~~~~~~~
@@ -685,6 +698,10 @@ Where requests meet
    * - Core reset alone with a transfer open
      - Ends with ``reg_ack``, normally or as dropped (``reg_rdata`` 0,
        STATUS[0] set). Never replayed, never hangs.
+   * - A request raised during a core reset, or waiting when one asserts
+     - Order free. The port may still take it within three ``ctrl_clk``
+       cycles after ``rst_n`` falls, and it then ends as dropped. Otherwise
+       it waits as described under Register port and completes normally.
    * - Control reset alone with a transfer open
      - A ``reg_ack`` up to the third ``ctrl_clk`` edge after ``ctrl_rst_n``
        falls ends the transfer normally; after that edge there is none. The
@@ -801,8 +818,11 @@ which leaves after edge p+10, and a scheduled entry with sample time 2T + s
 lands on sample s of that pair. The top holds each ``cfg_*`` input for the one
 cycle of ``cfg_req`` and sends one access at a time. A ``cfg_req`` launched at
 edge n gives ``cfg_ack`` high in the cycle after edge n+2, for every offset,
-reserved ones included. ``rst_n`` sampled low at edge n resets the partition's
-registers at edge n+1, and after the first edge at which it is sampled high
-the partition takes data from the next edge on. So a ``cfg_req`` launched at
-edge n is acknowledged only if ``rst_n`` is sampled high at edges n and n+1.
-Otherwise it gets no ``cfg_ack`` and changes no register.
+reserved ones included. A write launched at edge n takes effect at edge n+2,
+and a read launched at edge n returns the values held before edge n+2. A FREQ
+or OFFSET write launched at edge n applies from the pair loaded at edge n+9.
+``rst_n`` sampled low at edge n resets the partition's registers at edge n+1,
+and after the first edge at which it is sampled high the partition takes data
+from the next edge on. So a ``cfg_req`` launched at edge n is acknowledged
+only if ``rst_n`` is sampled high at edges n and n+1. Otherwise it gets no
+``cfg_ack`` and changes no register.

@@ -347,12 +347,16 @@ theta = 0 gives cos 32767 and sin 1, and theta = 0x8000 (45 degrees) gives
 The oscillator's spurious-free dynamic range is at least 90 dBc over every
 frequency word whose period is 4 to 4096 samples, and 104 to 108 dBc for
 ordinary words. The worst words are those of short period, such as fs/8,
-where the rounding error of the table falls into a few bins. The output error
-against an exact sine of the 32-bit phase is at most 2.3 LSB. These figures
-come from the reference model (``make model``, which fails below 90 dBc), not
-from silicon or a netlist. The error feedback moves the phase truncation
-spurs from about 108 to about 133 dBc, below the amplitude's own, so it shows
-in the phase and not in the output figure.
+where the rounding error of the table falls into a few bins. Against 32768
+times the exact sine and cosine of the 32-bit phase, the output error is at
+most 2.36 LSB. That bound is the model's table taken over every theta, with
+the 32-bit phase anywhere within one 18-bit step of it, as the error feedback
+allows. Over the frequency words of its spur run, ``make model`` reports
+2.31 LSB (``WORST_OSCILLATOR_ERROR_LSB``). These figures come from the
+reference model (``make model``, which fails below 90 dBc), not from silicon
+or a netlist. The error feedback moves the phase truncation spurs from
+about 108 to about 133 dBc, below the amplitude's own, so it shows in the phase
+and not in the output figure.
 
 Mixer
 ~~~~~
@@ -799,7 +803,7 @@ the testbench (``nco_channel_tb +test=resets``):
 
 .. code-block:: text
 
-   BENCH FAIL: rst_n low for 1 edge: 91 of 200 pairs differ from the model
+   BENCH FAIL at 1344.0 ns, edge 1428: rst_n low for 1 edge: 91 of 200 pairs differ from the model
 
 A partition reset of one or two cycles left the selected words (stage 5) and
 the sample phases (stage 6) from before the reset, and the phase shaper's
