@@ -1,12 +1,13 @@
-# ECO of the routed top, between detailed route and fill. Each round judges
-# the previous route on its own extraction, repairs on it, and routes the
-# whole top again with M7 open over the partitions (about an hour on 14
-# threads). The chain to fill has round 1 alone (run bank_closure5): after
-# the RTL change of sample_input, round 1 met every path group of the flow,
-# and round 2, which repairs on round 1's extraction and routes the whole top
-# globally afresh, left hold at FF at -4.2 ps and as many slew misses. Round 2
-# is a target of its own (make nco_bank-eco2); it was the chain's second
-# round in run bank_closure4.
+# ECO rounds of the routed top. Each round judges the previous route on its
+# own extraction, repairs on it, and routes the whole top again with M7 open
+# over the partitions (about half an hour on 14 threads). None is in the
+# chain to fill now: in run bank_closure6 the detailed route itself met every
+# path group of the flow with one slew pin 0.24 ps over, and round 1, which
+# routed the whole top again, left -7.5 ps of setup and -11.8 ps of hold at
+# FF, so the chain takes the threshold swaps of 5_2_swap on the detailed
+# route instead (flow/bank_stages.mk). Round 1 (make nco_bank-eco1) was the
+# chain's last round in run bank_closure5, and round 2 (make nco_bank-eco2)
+# its second in run bank_closure4.
 #
 # Round 3 repairs once more on the legal placement of its new cells; it was
 # the last round of the chain in runs bank_closure2 and bank_closure3, whose
