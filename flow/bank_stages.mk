@@ -20,9 +20,11 @@ FLOW_CORES := 14
 $(eval $(call flow_stage,nco_bank,5_2_route,5_1_global_route,bank_detail_route,route))
 FLOW_CORES := 8
 include flow/bank_eco.mk
-# The last slew misses of the detailed route, by threshold swaps that keep
-# the route (run bank_closure6)
-$(eval $(call flow_stage,nco_bank,5_2_swap,5_2_route,bank_swap,swap,flow/scripts/bank_eco_procs.tcl))
+# The last misses of the detailed route, by threshold swaps that keep the
+# route (run bank_closure6): planned on an extraction, then made on the
+# routed database
+$(eval $(call flow_stage,nco_bank,5_2_swap_plan,5_2_route,bank_swap,swap-plan,flow/scripts/bank_eco_procs.tcl))
+$(eval $(call flow_stage,nco_bank,5_2_swap,5_2_swap_plan,bank_swap_apply,swap,flow/scripts/bank_eco_procs.tcl))
 $(eval $(call flow_stage,nco_bank,5_3_fill,5_2_swap,bank_fill,fill))
 $(eval $(call flow_stage,nco_bank,6_final,5_3_fill,bank_final,final))
 $(eval $(call flow_gds,nco_bank))

@@ -1,11 +1,15 @@
-# Last slew misses of the routed top, by swapping each driver for its next
-# faster threshold variant. The kit's variants share footprint and pins, so
-# the placement and the route stay as they are and need no ECO round.
+# Last misses of the routed top, by swapping cells for another threshold
+# variant of the same size. The kit's variants share footprint and pins, so
+# the placement and the route stay as they are. Extraction drops the router's
+# patches from the database it reads, so this stage only plans the swaps on
+# its own extraction and writes them to 5_2_swap_plan.tcl, and
+# bank_swap_apply.tcl makes them on the routed database as it was saved.
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 set ::eco_round swap
 set ::eco_input 5_2_route
-set ::eco_output 5_2_swap
+set ::eco_output 5_2_swap_plan
+set plan {}
 source [file join [file dirname [info script]] bank_eco_procs.tcl]
 eco_start
 set block [ord::get_db_block]
@@ -53,6 +57,7 @@ dict for {name miss} $drivers {
     continue
   }
   replace_cell $name $variant
+  lappend plan [list $name $variant]
   puts "Driver $name $master -> $variant, for $load at $slew ps ($scene)"
   incr swapped
 }
@@ -94,6 +99,7 @@ proc swap_to {inst from to} {
     return 0
   }
   replace_cell [$inst getName] $variant
+  lappend ::plan [list [$inst getName] $variant]
   puts "  [$inst getName] $master -> $variant"
   return 1
 }
@@ -158,6 +164,91 @@ foreach inst [lsort -unique $insts] {
 }
 puts "Swap: $changed leaf clock buffers L to SL for hold"
 
+# Clock skew through the hierarchy is held to 100 ps. The core reset
+# synchronizer's two flops, the only sinks of the north margin's short tree,
+# came 31.6 ps after every other register of the top at SS in run
+# bank_closure6 (flat skew 104.2 ps). Each clock buffer whose loads are only
+# registers more than 50 ps after the median of the top's registers, or such
+# buffers, goes one threshold faster.
+set arrivals {}
+set register_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+    continue
+  }
+  set late [get_property $pin arrival_max_rise]
+  lappend arrivals $late
+  dict set register_pins $iterm [list $late $pin]
+}
+set arrivals [lsort -real $arrivals]
+set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+set late_pins [dict create]
+dict for {iterm entry} $register_pins {
+  lassign $entry late pin
+  if {$late > $median + 50} {
+    dict set late_pins $iterm $pin
+    puts [format "Late clock at %s/%s: %.1f ps, median %.1f ps" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $late $median]
+  }
+}
+
+proc only_late_loads {net late_pins} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    if {[dict exists $late_pins $iterm]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    if {![only_late_loads [[$inst findITerm Y] getNet] $late_pins]} {
+      return 0
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
+set clock_buffers {}
+foreach iterm [dict keys $late_pins] {
+  set net [$iterm getNet]
+  while {$net ne "NULL" && [only_late_loads $net $late_pins]} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend clock_buffers $driver
+    set net [[$driver findITerm A] getNet]
+  }
+}
+set changed 0
+foreach inst [lsort -unique $clock_buffers] {
+  incr changed [expr {[swap_to $inst R L] || [swap_to $inst L SL]}]
+}
+puts "Swap: $changed clock buffers faster for late registers"
+dict for {iterm pin} $late_pins {
+  puts [format "Clock at %s/%s now %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [get_property $pin arrival_max_rise]]
+}
+
 report_summary "Swap, after"
 report_round "Swap, after"
-save_stage 5_2_swap.odb
+
+set stream [open $::env(RESULTS_DIR)/5_2_swap_plan.tcl w]
+puts $stream "# Threshold swaps planned by flow/scripts/bank_swap.tcl, generated; do not edit"
+foreach swap $plan {
+  puts $stream [list replace_cell {*}$swap]
+}
+close $stream
+puts "Plan of [llength $plan] swaps in 5_2_swap_plan.tcl"
+save_stage 5_2_swap_plan.odb
