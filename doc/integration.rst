@@ -8,47 +8,19 @@ sample times count from each bank's own core reset (doc/interface.rst, Samples
 and hops), so the two banks keep one time base only if both ``rst_n`` are
 released at the same edge of one clock.
 
-The partition signs off in run ``channel_closure`` (SIGNOFF PASS), and run
-``bank_closure`` built the top again to GDS on the partition's new views
-(runs/closure.rst). The top's sign-off run of ``bank_closure`` gives SIGNOFF
-FAIL, so the bank is not signed off. The open checks listed in signoff/pending
-are:
+Both levels sign off on the databases of run ``bank_closure6``
+(runs/bank_closure6.rst): the partition and the top each give SIGNOFF PASS,
+also with ``--release``, and release 1.1 is made from them. That run built
+both levels again from synthesis after the partition's ``profile_select``
+began to reset its selected words and sample phases, and after the top's
+constraints put both ends of the ``ctrl_clk`` scan chain on ``ctrl_clk``.
+Neither changes the pins, the outline or the port budgets.
 
-- the top's setup at SS on one path, from ``scan_in[55]`` to the first flop of
-  the ``ctrl_clk`` chain (-28.3 ps)
-- slew over 0.32 ns on 11 pins at SS
-- the ``ctrl_clk`` clock slew at TT, 60.57 ps on one pin against 60 ps
-- DRC at the clock trunk, whose wires are twice the minimum width (M4.W.3 and
-  M5.W.3)
-
-The flat timing of both final netlists misses setup at SS by 16.4 ps on the
-same path (bank_closure, ``make flat-timing``).
-
-These notes describe release 1.0, whose top is the database of bank_closure.
-After it, run ``bank_closure2`` built the top again from placement
-(runs/bank_closure2.rst). Its scan chains start at other flops, so the chain
-ends and lengths below hold but some first flops differ, and its trunk wires
-are three times the minimum width. Its own open checks are in
-signoff/pending. Until a release is made from it, the figures below stay
-those of bank_closure. Two further ECO rounds on it (run ``bank_closure3``,
-runs/bank_closure3.rst) did not improve setup and are not part of the
-database that ``make`` builds; ``make handoff`` has written its views.
-
-Run ``bank_closure4`` (runs/bank_closure4.rst) then built both levels again
-from synthesis, with the nets that cross a row of partitions routed over
-the partitions on M7, and run ``bank_closure5`` (runs/bank_closure5.rst)
-built the top again after one RTL change of ``sample_input``:
-``sample_in_valid`` now goes into its own capture register, and invalid
-samples are zeroed between the capture and the spine register. The port
-behaviour, the latency and the pins are unchanged. That database is what
-``make`` builds now. The top's sign-off run on it gives SIGNOFF OPEN with one
-open check, electrical (two pins over the slew limit at SS, on nets from
-spine registers to the partitions, listed in signoff/pending); slack passes
-on every item, with setup +37.9 ps at SS and hold +4.6 ps at FF. ``make
-handoff`` has written its views, but no release has been made from it, so
-release 1.0 stays that of bank_closure. Where the notes below give a figure
-of bank_closure5, the text or the run column says so; the rest stay those of
-bank_closure.
+Release 1.0 was made from the databases of runs ``channel_closure`` and
+``bank_closure`` (runs/closure.rst), with the top not signed off. Where a
+figure below has not been measured again on ``bank_closure6``, its run
+column or its sentence names the earlier run, and the pins, outline and
+chain ends it gives hold for both.
 
 Every figure below names its run.
 
@@ -185,15 +157,14 @@ the hierarchy is 83.6 ps at SS, against the specification's 100 ps
 (bank_closure). The two clocks are asynchronous to each other in ``func``. In
 ``shift`` both pins take the one 100 MHz test clock.
 
-In bank_closure5 the register nearest the mean arrival, from which the port
-budgets count, is clocked 382.6 ps after the ``clk`` pin at SS and 234.9 ps
-at FF, and 101.6 and 64.0 ps after the ``ctrl_clk`` pin (sign-off's timing
-reports). Over all registers of the hierarchy ``clk`` arrives 340.5 to
-444.6 ps after its pin at SS and 211.3 to 258.0 ps at FF, and ``ctrl_clk``
-87.6 to 153.3 ps and 50.9 to 97.1 ps (``make flat-timing``). The skew of
-``clk`` at SS is 104.1 ps, over the specification's 100 ps, because the core
-reset synchronizer is clocked 34 ps after every other register; it is listed
-in signoff/pending.
+In bank_closure6 the register nearest the mean arrival, from which the port
+budgets count, is clocked 380.1 ps after the ``clk`` pin at SS and 234.6 ps
+at FF, and 101.6 and 63.1 ps after the ``ctrl_clk`` pin (sign-off's
+figures). Over all registers of the hierarchy ``clk`` arrives 341.8 to
+414.3 ps after its pin at SS and 208.2 to 259.4 ps at FF, and ``ctrl_clk``
+87.1 to 113.4 ps and 50.2 to 73.9 ps (``make flat-timing``). The skew of
+``clk`` is 72.5 ps at SS and 51.1 ps at FF, against the specification's
+100 ps.
 
 Resets
 ------
@@ -388,10 +359,10 @@ scales the sum by 1.25.
      - 2.33%
      - ``make ir-budget``
 
-In bank_closure5 the whole bank takes 185.5 mW on the virus workload, and
-the top drops 1.66% on ``VDD`` and 1.64% on ``VSS``; with the partition's
-run, ``make ir-budget`` gives 2.328% and 2.331% at 1.25 times the virus
-power.
+In bank_closure6 the whole bank takes 184.1 mW on the virus workload, and
+the top drops 1.640% on ``VDD`` and 1.588% on ``VSS``; with the partition's
+run (0.195% and 0.198%), ``make ir-budget`` gives 2.293% and 2.233% at 1.25
+times the virus power.
 
 In bank_signoff the top's power and IR checks stopped before they ran, on a
 power setting that names the SRAM as a macro of the top, where it lies inside
@@ -445,10 +416,10 @@ bank_closure (``make sim-checks``). Channel c's six chains use
      - no
      - bank_closure
 
-In bank_closure5 the top's chains 48 to 55 hold 315, 316, 315, 316, 314,
-317, 316 and 86 flops, and chains 48, 50 and 53 invert (placement log and
-``make sim-checks``). Chain 53's strip of the die held no flop known after
-reset, so stitching gave it a west capture register from chain 52.
+In bank_closure6 the top's chains 48 to 55 hold 315, 316, 315, 316, 315,
+316, 316 and 86 flops, and chains 48, 50 and 52 invert (placement log and
+``make sim-checks``). All 56 chains shift on the flat final netlist of this
+run.
 
 The chains hold 18,607 flops in all. To shift, ``scan_en`` and ``test_mode``
 are held at 1, both resets are held high, and ``clk`` and ``ctrl_clk`` are

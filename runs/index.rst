@@ -359,3 +359,73 @@ each run that decided something is linked in the last column.
      - none in 227 sampled windows
      - 2,675 (top cells)
      - bank_closure5.rst
+   * - bank_closure6, partition (flow)
+     - nco_channel
+     - GDS, from an empty build folder after the RTL change of profile_select
+     - +1.9
+     - 0
+     - +9.7
+     - 0
+     - 0 router markers
+     - 3,707 (cells)
+     - bank_closure6.rst
+   * - bank_closure6, partition
+     - nco_channel
+     - sign-off, SIGNOFF PASS, and with ``--release``
+     - +2.2
+     - 0
+     - +9.7
+     - 0
+     - clean
+     - 3,707 (cells)
+     - bank_closure6.rst
+   * - bank_closure6, global route (flow)
+     - nco_bank
+     - global route, slew repaired to 25% under the limit
+     - -0.5
+     - -0.5
+     - +14.6
+     - 0
+     - not routed
+     - 2,645 (top cells)
+     - bank_closure6.rst
+   * - bank_closure6, detailed route (flow)
+     - nco_bank
+     - detailed route, port budgets from the placement's tree
+     - +8.2
+     - 0
+     - +5.2
+     - 0
+     - 0 router markers
+     - 2,645 (top cells)
+     - bank_closure6.rst
+   * - bank_closure6, ECO round 1 (flow), outside the chain
+     - nco_bank
+     - routed again
+     - -7.5
+     - -7.5
+     - -11.8
+     - 0
+     - 0 router markers
+     - 2,654 (top cells)
+     - bank_closure6.rst
+   * - bank_closure6, threshold swaps (flow)
+     - nco_bank
+     - 5_2_swap on the detailed route, port budgets from the extracted tree
+     - +3.3
+     - 0
+     - +1.2
+     - 0
+     - 0 router markers
+     - 2,645 (top cells)
+     - bank_closure6.rst
+   * - bank_closure6
+     - nco_bank
+     - sign-off, SIGNOFF PASS, and with ``--release``
+     - +3.6
+     - 0
+     - +0.7
+     - 0
+     - clean
+     - 2,645 (top cells)
+     - bank_closure6.rst
