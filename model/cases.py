@@ -95,7 +95,7 @@ class Stream:
         self.cuts = []
         self.signature_block = 0
         self.exact_limit = length
-        self.landing = None
+        self.landings = []
 
     def hop(self, k, mask, profile, sample=0, reset=0):
         assert 0 <= k < self.length and k not in self.hops
@@ -124,9 +124,11 @@ class Stream:
         self.ops.append((k, "r", addr, mask))
 
     def landing_write(self, k, addr, data):
-        """The stream's only transfer, a write whose landing the bench finds in the data."""
+        """A write whose landing the bench finds in the data. A stream has no other transfer,
+        and either one such write or one for each channel with input, to FREQ of the profile
+        that the channel plays."""
         self.write(k, addr, data)
-        self.landing = k
+        self.landings.append(k)
 
     def cut(self, k):
         self.cuts.append(k)
@@ -157,6 +159,12 @@ class Case:
       cut K                               a reset that the run places at K
       land K                              the stream's write lands on cycle K of the expected data;
                                           the bench aligns K with the first DAC word that differs
+      mix CHANNEL PAIR                    with a write for each channel with input, the channel's
+                                          mixed pair (17 bits a component, as on a partition's
+                                          sample_out_data), first the one before its write lands
+                                          and then one a cycle from the landing on; the writes
+                                          land in order, and the DAC pair is the sum of the
+                                          channels' pairs, in place of x
       op K w ADDR DATA, op K r ADDR VALUE MASK   a transfer started at K
       x DAC                               expected dac_data, one line per cycle from K = 0
       st K PROFILES ERRORS MASK           expected hop_status from K on, MASK the error bits checked
@@ -289,16 +297,17 @@ class Case:
         if ops:
             early = self.simulate(stream, tag0, ops, 0)
             late = self.simulate(stream, tag0, ops, EFFECT_LATE)
+        pairs = self.mixed_pairs(stream, tag0) if len(stream.landings) > 1 else None
         result = self.simulate(stream, tag0, ops, EFFECT, keep=True)
         self.last_result = result
-        if stream.landing is not None:
+        if len(stream.landings) == 1:
             assert len(ops) == 1 and ops[0][1] == "w", (self.name, "a landing stream has one write")
-            lines.append("land %d" % (stream.landing + EFFECT))
+            lines.append("land %d" % (stream.landings[0] + EFFECT))
         if ops:
             for other, effect in ((early, 0), (late, EFFECT_LATE)):
-                if stream.landing is None:
+                if not stream.landings:
                     assert other["words"] == result["words"], (self.name, "data depends on transfer timing")
-                else:
+                elif pairs is None:
                     self.check_landing(stream, result["words"], other["words"], effect - EFFECT)
                 assert other["profiles"] == result["profiles"], (self.name, "profiles depend on transfer timing")
                 assert other["reads"] == result["reads"], (self.name, "a read depends on transfer timing")
@@ -312,6 +321,15 @@ class Case:
             else:
                 lines.append("op %d r %03x %08x %08x" % (k, addr, result["reads"][(k, addr)], value))
 
+        # With several landings the data is checked channel by channel, and the pairs must add
+        # up to the model's data wherever the writes land.
+        if pairs is not None:
+            for words, effect in ((early, 0), (result, EFFECT), (late, EFFECT_LATE)):
+                landings = {channel: k + effect for channel, (k, _) in pairs.items()}
+                assert self.compose(pairs, landings, stream.length) == words["words"], (self.name, effect)
+            for channel, (_, sequence) in sorted(pairs.items()):
+                lines += ["mix %d %017x" % (channel, pack_channel(pair)) for pair in sequence]
+
         status_last = None
         signatures = [SIGNATURE_START] * 3
         for k in range(stream.length):
@@ -320,7 +338,8 @@ class Case:
             errors = result["errors"][k]
             error_mask = result["error_masks"][k]
             if k < stream.exact_limit:
-                lines.append("x %016x" % word)
+                if pairs is None:
+                    lines.append("x %016x" % word)
                 current = (profiles, errors & error_mask, error_mask)
                 if current != status_last:
                     lines.append("st %d %010x %02x %02x" % ((k,) + current))
@@ -342,7 +361,7 @@ class Case:
     def check_landing(self, stream, nominal, other, shift):
         # Before the write lands the data repeats cycle 0, and from the landing on it depends
         # only on the distance from it, so a landing moved by shift moves the data by as much.
-        landing = stream.landing + EFFECT
+        landing = stream.landings[0] + EFFECT
         assert all(word == nominal[0] for word in nominal[:landing]), (self.name, "data varies before the landing")
         assert nominal[landing] != nominal[landing - 1], (self.name, "the landing does not show in the data")
         for k in range(stream.length):
@@ -351,6 +370,52 @@ class Case:
                 assert other[k] == nominal[0], (self.name, "data varies before the landing", k)
             elif j < stream.length:
                 assert other[k] == nominal[j], (self.name, "data is not moved with the landing", k, shift)
+
+    def mixed_pairs(self, stream, tag0):
+        """{channel: (write cycle, pairs)} of a stream with a landing write for each channel
+        with input, the pairs being the one before the write lands and then one a cycle from
+        the landing on.
+
+        Each channel must play a steady tone until its write lands, so that what follows
+        depends only on the distance from the landing. The stream checks this against the
+        model for three landings of every write.
+        """
+        assert not stream.hops and stream.valid == {0: 1}, (self.name, "a mixed stream has no hops")
+        assert self.bank.gain == nco_model.GAIN_UNITY, (self.name, "a mixed stream needs unity gain")
+        pairs = {}
+        for (k, kind, addr, value) in sorted(stream.ops):
+            channel = (addr >> 8) - 1
+            assert kind == "w" and 0 <= channel < nco_model.CHANNELS and channel not in pairs, (self.name, addr)
+            inputs = stream.inputs.get((0, channel), (INPUT_ZERO, 0, 0, 0))
+            assert inputs[0] == INPUT_CONSTANT, (self.name, "a mixed channel has constant input")
+            x = (signed16(inputs[2]), signed16(inputs[3]))
+            model = copy.deepcopy(self.bank.channels[channel])
+
+            def mixed(oscillators):
+                return tuple(nco_model.mix(x[0], x[1], cos, sin) for cos, sin in oscillators)
+
+            sequence = [mixed(copy.deepcopy(model).step(tag0))]
+            model.write_reg(addr & 0xFF, value)
+            sequence += [mixed(model.step(tag0 + k + j)) for j in range(stream.length - k)]
+            assert sequence[1] != sequence[0], (self.name, "channel %d does not show its landing" % channel)
+            pairs[channel] = (k, sequence)
+        for (k, channel), inputs in stream.inputs.items():
+            assert k == 0 and (channel in pairs or inputs[0] == INPUT_ZERO), (self.name, channel)
+        return pairs
+
+    @staticmethod
+    def compose(pairs, landings, length):
+        """The DAC words of channel pairs with the writes landing at landings, at unity gain."""
+        words = []
+        for k in range(length):
+            sums = [0, 0, 0, 0]
+            for channel, (_, sequence) in pairs.items():
+                pair = sequence[0] if k < landings[channel] else sequence[1 + k - landings[channel]]
+                parts = (pair[0][0], pair[0][1], pair[1][0], pair[1][1])
+                sums = [total + part for total, part in zip(sums, parts)]
+            assert all(-32768 <= total <= 32767 for total in sums), ("the channels saturate", k)
+            words.append(pack_dac(((sums[0], sums[1]), (sums[2], sums[3]))))
+        return words
 
     def simulate(self, stream, tag0, ops, effect, keep=False, bank=None):
         if bank is None:
@@ -1373,46 +1438,124 @@ def shaper_reset(case):
 PULSE_WIDTHS = (150, 650)
 PULSE_CUT = 130
 # The control side learns of a core reset three ctrl_clk edges after it, and a transfer
-# that it starts before then ends as dropped, so the write waits about 45 ns.
+# that it starts before then ends as dropped, so the first write waits about 45 ns.
 PULSE_WRITE = 48
-PULSE_AMPLITUDE = 20000
+# cycles after a channel's landing in which any offset of its feedback must show
+PULSE_SHOWN = 240
+# Channel c's constant input has |I| + |Q| = PULSE_SPAN - c. The eight mixed outputs then
+# never add up past full scale, so at unity gain every LSB of each reaches the DAC.
+PULSE_SPAN = 4095
+FEEDBACK_RANGE = 1 << 14
+
+
+def feedback_misses(freq, i, q, cycles):
+    """The offsets of the error feedback, from 1 to 2^14 - 1, that leave a channel's mixed
+    output unchanged for cycles after freq starts from a zero accumulator, with the
+    constant input i + jq.
+
+    An offset d adds d to the running sum of the dropped phase bits, so the carry into
+    sample n moves by one exactly where the feedback after sample n enters or leaves its
+    top d values. Each such sample shows an interval of offsets, if that step of theta
+    changes its mixed output.
+    """
+    channel = nco_model.Channel()
+    channel.set_freq(0, freq)
+    shown = [0] * (FEEDBACK_RANGE + 1)
+    feedback = 0
+    for k in range(cycles):
+        channel.step(k)
+        for phase, theta in zip(channel.last_phases, channel.last_thetas):
+            previous = feedback
+            feedback = ((phase & 0x3FFF) + feedback) & 0x3FFF
+            low, high = sorted((FEEDBACK_RANGE - feedback, FEEDBACK_RANGE - previous))
+            moved = theta + 1 if feedback > previous else theta - 1
+            if low < high and (nco_model.mix(i, q, *nco_model.sincos(moved)) !=
+                               nco_model.mix(i, q, *nco_model.sincos(theta))):
+                shown[low] += 1
+                shown[high] -= 1
+    misses = []
+    count = 0
+    for offset in range(FEEDBACK_RANGE):
+        count += shown[offset]
+        if offset > 0 and count == 0:
+            misses.append(offset)
+    return misses
+
+
+def telling_word(rng, i, q):
+    """A frequency word whose tone shows any offset of the feedback within PULSE_SHOWN cycles.
+
+    The low bits bring the feedback to 2^14 - 1 after some sample n, where any offset
+    carries, and words are drawn until every offset reaches the mixed output there or at
+    another sample.
+    """
+    while True:
+        n = rng.randrange(1, 2 * PULSE_SHOWN - 1)
+        total = n * (n + 1) // 2
+        if total % 2 == 0:
+            continue
+        low = -pow(total, -1, FEEDBACK_RANGE) % FEEDBACK_RANGE
+        freq = (rng.getrandbits(18) << 14) | low
+        if not feedback_misses(freq, i, q, PULSE_SHOWN):
+            return freq
+
+
+def channel_tone(freq, i, q, cycles, feedback):
+    channel = nco_model.Channel()
+    channel.e = feedback
+    channel.set_freq(0, freq)
+    return [tuple(nco_model.mix(i, q, cos, sin) for cos, sin in channel.step(k)) for k in range(cycles)]
 
 
 def pulse_reset(case, rng, width_ps):
-    """An rst_n pulse shorter than a clk cycle while channel 0 plays a frequency word with
+    """An rst_n pulse shorter than a clk cycle while every channel plays a frequency word with
     nonzero low bits.
 
     No edge samples the pulse low, yet the synchronizer holds the top in reset for two
-    cycles and the spine reset register the partitions. Profile 0 then plays from the reset
-    with no phase reset, and its new frequency word has low bits, so any phase from before
-    the pulse left in the error feedback would show in the tone.
+    cycles and the spine reset register the partitions. Each channel then plays profile 0
+    from the reset with no phase reset until a new word with low bits lands, one channel
+    after the other, so any feedback that the reset leaves in a channel would show in its
+    tone. The bench takes each landing from the data.
     """
-    shaped = 0x01230000 | (rng.getrandbits(2) << 14) | rng.randrange(1, 1 << 14)
-    case.ops([("w", nco_model.REG_GAIN, 0x4000), ("w", freq_addr(0, 0), shaped)])
+    inputs = []
+    for c in range(nco_model.CHANNELS):
+        span = PULSE_SPAN - c
+        q = rng.randrange(-(span // 2), span // 2 + 1)
+        inputs.append(((span - abs(q)) * rng.choice((1, -1)), q))
+    assert sum(abs(i) + abs(q) for i, q in inputs) <= 32767
 
-    before = Stream(PULSE_CUT + 40, 0x5EED0050 + width_ps)
-    before.inputs_from(0, 0, INPUT_CONSTANT, 0, PULSE_AMPLITUDE, 0)
-    reset_all_profiles(before, range(1), mask=0x01)
-    before.cut(PULSE_CUT)
-    before.signatures(0, PULSE_CUT + 24)
-    case.stream(before)
-    feedback = case.last_result["feedback"][PULSE_CUT][0]
-    assert feedback != 0, (case.name, "no feedback before the pulse")
+    before = [(rng.getrandbits(18) << 14) | rng.randrange(1, FEEDBACK_RANGE) for _ in inputs]
+    case.ops([("w", nco_model.REG_GAIN, nco_model.GAIN_UNITY)] +
+             [("w", freq_addr(c, 0), word) for c, word in enumerate(before)])
+
+    stream = Stream(PULSE_CUT + 40, 0x5EED0050 + width_ps)
+    for c, (i, q) in enumerate(inputs):
+        stream.inputs_from(0, c, INPUT_CONSTANT, 0, i, q)
+    reset_all_profiles(stream, range(1))
+    stream.cut(PULSE_CUT)
+    stream.signatures(0, PULSE_CUT + 24)
+    case.stream(stream)
+    left = case.last_result["feedback"][PULSE_CUT]
+    assert all(left), (case.name, "no feedback before the pulse", left)
 
     case.core_reset(first_tag=-1, pulse_ps=width_ps)
-    after = Stream(PULSE_WRITE + EFFECT_LATE + 300, 0x5EED0060 + width_ps)
-    after.inputs_from(0, 0, INPUT_CONSTANT, 0, PULSE_AMPLITUDE, 0)
-    after.landing_write(PULSE_WRITE, freq_addr(0, 0), 0x00012345)
-    start = copy.deepcopy(case.bank)
+    length = PULSE_WRITE + (len(inputs) - 1) * TRANSFER_CYCLES + EFFECT_LATE + PULSE_SHOWN
+    after = Stream(length, 0x5EED0060 + width_ps)
+    words = []
+    for c, (i, q) in enumerate(inputs):
+        words.append(telling_word(rng, i, q))
+        after.inputs_from(0, c, INPUT_CONSTANT, 0, i, q)
+        after.landing_write(PULSE_WRITE + c * TRANSFER_CYCLES, freq_addr(c, 0), words[c])
     case.stream(after, tag0=-1, after_reset=True)
 
-    stale = copy.deepcopy(start)
-    stale.channels[0].e = feedback
-    words = case.simulate(after, -1, after.ops, EFFECT, bank=stale)["words"]
-    differ = sum(1 for a, b in zip(words, case.last_result["words"]) if a != b)
-    assert differ >= 5, (case.name, "a feedback of %d shows in %d words" % (feedback, differ))
+    # each bit of the feedback, and the feedback from before the pulse, in the model
+    for c, (i, q) in enumerate(inputs):
+        clean = channel_tone(words[c], i, q, PULSE_SHOWN, 0)
+        for feedback in [1 << bit for bit in range(14)] + [left[c]]:
+            stale = channel_tone(words[c], i, q, PULSE_SHOWN, feedback)
+            assert stale != clean, (case.name, "channel %d hides a feedback of %d" % (c, feedback))
 
-    case.ops([("r", freq_addr(0, 0)), ("r", nco_model.REG_GAIN), ("status",)])
+    case.ops([("r", freq_addr(c, 0)) for c in range(len(inputs))] + [("r", nco_model.REG_GAIN), ("status",)])
 
 
 # Partition resets of rst_n low for exactly one and two edges. The frequency write follows

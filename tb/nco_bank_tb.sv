@@ -8,6 +8,7 @@ module nco_bank_tb;
     localparam int MAX_BLOCKS = 48;
     localparam int MAX_SIGNATURES = 64;
     localparam int MAX_CUTS = 16;
+    localparam int MAX_MIXED = 16384;
     localparam int CHANNELS = 8;
     localparam int STATUS_LAGS = 29;
     localparam longint unsigned GOLDEN = 64'h9E3779B97F4A7C15;
@@ -160,6 +161,9 @@ module nco_bank_tb;
     int block_measure_amplitude [MAX_BLOCKS];
     int block_land [MAX_BLOCKS];
     int block_pulse [MAX_BLOCKS];
+    bit block_mixed [MAX_BLOCKS];
+    int block_mix_first [MAX_BLOCKS][CHANNELS];
+    int block_mix_count [MAX_BLOCKS][CHANNELS];
 
     int op_count = 0;
     int op_kind [MAX_OPS];
@@ -196,6 +200,9 @@ module nco_bank_tb;
     int cut_count = 0;
     int cut_cycle [MAX_CUTS];
 
+    int mix_count = 0;
+    logic [67:0] mix_pair [MAX_MIXED];
+
     int num_profiles = 0;
 
     // The line formats are those that model/cases.py writes
@@ -217,6 +224,7 @@ module nco_bank_tb;
         logic [63:0] value;
         logic [63:0] value2;
         logic [63:0] value3;
+        logic [67:0] pair;
 
         handle = $fopen(path, "r");
         if (handle == 0) begin
@@ -261,6 +269,9 @@ module nco_bank_tb;
                 block_measure_amplitude[current] = pending_measure;
                 pending_measure = 0;
                 block_land[current] = -1;
+                block_mixed[current] = 1'b0;
+                for (int ch = 0; ch < CHANNELS; ch++)
+                    block_mix_count[current][ch] = 0;
                 if (cycle_count + a > MAX_CYCLES) begin
                     fail("case streams exceed the bench's storage");
                     finish_run();
@@ -274,6 +285,11 @@ module nco_bank_tb;
                         cycle_input_set[(cycle_count + i) * CHANNELS + ch] = 1'b0;
                 end
             end else if (word == "end") begin
+                if (current >= 0 && block_kind[current] == BLOCK_STREAM && block_mixed[current]) begin
+                    block_exact[current] = block_length[current];
+                    if (block_op_count[current] > CHANNELS)
+                        fail("a mixed stream has more writes than channels");
+                end
                 if (current >= 0 && block_kind[current] == BLOCK_STREAM)
                     expand_stream(current);
             end else if (word == "profiles") begin
@@ -344,6 +360,17 @@ module nco_bank_tb;
             end else if (word == "land") begin
                 code = $sscanf(line, "land %d", k);
                 block_land[current] = k;
+            end else if (word == "mix") begin
+                code = $sscanf(line, "mix %d %h", channel, pair);
+                if (mix_count >= MAX_MIXED) begin
+                    fail("mixed pairs exceed the bench's storage");
+                    finish_run();
+                end
+                if (block_mix_count[current][channel] == 0)
+                    block_mix_first[current][channel] = mix_count;
+                block_mix_count[current][channel]++;
+                block_mixed[current] = 1'b1;
+                mix_pair[mix_count++] = pair;
             end else if (word == "x") begin
                 code = $sscanf(line, "x %h", value);
                 cycle_dac[block_base[current] + block_exact[current]] = value;
@@ -603,7 +630,9 @@ module nco_bank_tb;
             stream_checked_words++;
             if (dac_valid === 1'b1)
                 stream_valid_words++;
-            if (block_land[active] >= 0)
+            if (block_mixed[active])
+                check_mixed(n, k);
+            else if (block_land[active] >= 0)
                 check_landing(n, k);
             else if (k < block_exact[active] && dac_data !== cycle_dac[index])
                 fail($sformatf("stream %0d cycle %0d (tag %0d): dac_data %h, expected %h",
@@ -726,6 +755,91 @@ module nco_bank_tb;
         if (landing_edge <= landing_request_edge || landing_edge > landing_ack_edge + 24)
             fail($sformatf("stream %0d: the frequency write reached dac_data %0d cycles after reg_ack",
                            block, landing_edge - landing_ack_edge));
+    endtask
+
+    // Landings of a stream with a frequency write for each channel with input. The DAC pair
+    // is the sum of the channels' pairs, each the one before its write lands or the one as
+    // many cycles after the landing. The writes land in order, each on the first DAC word
+    // that the landings before it no longer explain.
+    int mixed_landed = 0;
+    longint mixed_landing [CHANNELS];
+    longint mixed_edge [CHANNELS];
+    longint mixed_request_edge [CHANNELS];
+    longint mixed_ack_edge [CHANNELS];
+
+    function automatic int mixed_channel(input int write);
+        return channel_of(op_addr[block_op_first[active] + write]);
+    endfunction
+
+    // At unity gain the combiner adds the pairs exactly. The case gives each channel's pairs
+    // up to the end of the stream and keeps their sum within 16 bits.
+    function automatic logic [63:0] mixed_sum(input longint k);
+        int sum [4];
+        logic [63:0] word;
+        for (int p = 0; p < 4; p++)
+            sum[p] = 0;
+        for (int ch = 0; ch < CHANNELS; ch++) begin
+            int index;
+            logic [67:0] pair;
+            logic signed [16:0] part;
+            if (block_mix_count[active][ch] == 0)
+                continue;
+            index = 0;
+            if (mixed_landing[ch] >= 0 && k >= mixed_landing[ch])
+                index = 1 + int'(k - mixed_landing[ch]);
+            if (index >= block_mix_count[active][ch])
+                index = block_mix_count[active][ch] - 1;
+            pair = mix_pair[block_mix_first[active][ch] + index];
+            for (int p = 0; p < 4; p++) begin
+                part = pair[17 * p +: 17];
+                sum[p] = sum[p] + int'(part);
+            end
+        end
+        for (int p = 0; p < 4; p++)
+            word[16 * p +: 16] = sum[p][15:0];
+        return word;
+    endfunction
+
+    task automatic check_mixed(input longint n, input longint k);
+        logic [63:0] expected;
+        logic [63:0] landed;
+        int channel;
+        expected = mixed_sum(k);
+        if (dac_data === expected)
+            return;
+        if (mixed_landed >= block_op_count[active]) begin
+            fail($sformatf("stream %0d cycle %0d, every write landed: dac_data %h, expected %h",
+                           active, k, dac_data, expected));
+            return;
+        end
+        channel = mixed_channel(mixed_landed);
+        mixed_landing[channel] = k;
+        landed = mixed_sum(k);
+        if (dac_data === landed) begin
+            mixed_edge[mixed_landed] = n;
+            mixed_landed++;
+            return;
+        end
+        mixed_landing[channel] = -1;
+        fail($sformatf("stream %0d cycle %0d, %0d writes landed: dac_data %h, expected %h, or %h with the write to channel %0d landing here",
+                       active, k, mixed_landed, dac_data, expected, landed, channel));
+    endtask
+
+    task automatic check_mixed_times(input int block);
+        for (int write = 0; write < block_op_count[block]; write++) begin
+            int channel;
+            channel = mixed_channel(write);
+            if (write >= mixed_landed) begin
+                fail($sformatf("stream %0d: the write to channel %0d never showed on dac_data", block, channel));
+                continue;
+            end
+            $display("stream %0d: the write to channel %0d landed on cycle %0d, %0d cycles after reg_req and %0d after reg_ack",
+                     block, channel, mixed_landing[channel], mixed_edge[write] - mixed_request_edge[write],
+                     mixed_edge[write] - mixed_ack_edge[write]);
+            if (mixed_edge[write] <= mixed_request_edge[write] || mixed_edge[write] > mixed_ack_edge[write] + 24)
+                fail($sformatf("stream %0d: the write to channel %0d reached dac_data %0d cycles after reg_ack",
+                               block, channel, mixed_edge[write] - mixed_ack_edge[write]));
+        end
     endtask
 
     function automatic int signature_ending_at(input longint k);
@@ -1082,6 +1196,9 @@ module nco_bank_tb;
         stream_cut_edge = NEVER;
         decoded_valid = 1'b0;
         landing_cycle = -1;
+        mixed_landed = 0;
+        for (int ch = 0; ch < CHANNELS; ch++)
+            mixed_landing[ch] = -1;
         active = block;
     endtask
 
@@ -1096,6 +1213,10 @@ module nco_bank_tb;
                 landing_request_edge = request_edge;
                 landing_ack_edge = ack_edge;
             end
+            if (block_mixed[block]) begin
+                mixed_request_edge[i - block_op_first[block]] = request_edge;
+                mixed_ack_edge[i - block_op_first[block]] = ack_edge;
+            end
         end
     endtask
 
@@ -1105,6 +1226,8 @@ module nco_bank_tb;
             fail($sformatf("stream %0d closed %0d of %0d signature blocks", block, signatures_closed, block_sig_count[block]));
         if (block_land[block] >= 0)
             check_landing_time(block);
+        if (block_mixed[block])
+            check_mixed_times(block);
         active = -1;
     endtask
 
@@ -1315,7 +1438,7 @@ module nco_bank_tb;
 
     // Resets: four core resets in transfers, nine control resets, all in traffic, a core
     // reset with the error feedback of channel 0 held far from zero, and two rst_n pulses
-    // shorter than a clk cycle while that feedback is in use
+    // shorter than a clk cycle while every channel's feedback is in use
 
     int core_case = 0;
     int control_case = 0;
