@@ -297,7 +297,18 @@ The mutation run caught 28 of 30 mutants and 20 of 20 in control. Two
 survive: ``flag_hold`` in ``rtl/config_bus.v`` held at 0, the known survivor
 of earlier draws, and bit 5 of the new reset value of ``phase1`` in
 ``u_channel1`` inverted. Only a reset that no phase reset follows shows the
-second, and the top's short-reset cases drove channel 0 alone.
+second, and the top's short-reset cases drove channel 0 alone. They now
+drive all eight channels, each with its own frequency words and constant
+input at unity gain (commit e6ff7b7), and ``signoff run --only
+lock,design,bench,mutants,coverage`` on the same draw then caught 29 of 30,
+``flag_hold`` being the one left, and ``--only gatesim`` passed the new
+bench on the final netlists (22 of 22 items). On scratch copies in which ``phase0`` or
+``phase1`` of ``u_channel1`` alone resets to 0x20, the resets run fails:
+
+.. code-block:: text
+
+   BENCH FAIL at 33073.9 ns, edge 35141 (E0 + 256): stream 31 cycle 236, 3 writes landed:
+     dac_data 0135286ff16b3f7d, expected 01352870f16b3f7d
 
 Static drop is 1.640% on VDD and 1.588% on VSS at 184.1 mW of virus power,
 and ``make ir-budget`` adds the partition's run to 2.293% and 2.233% at
@@ -326,7 +337,8 @@ shift (18,607 flops), no output unknown after reset, and the BIST of the
 flat netlist reports the stuck cell and the aliased address. SLVT share
 (0.2% partition, 0.5% top), partition utilization (54.0%), channels
 (8.21 to 10.37 um), die aspect (1.600) and the floorplan rules of both levels
-pass.
+pass. ``make bad-inputs`` passed after the hand-off: every own check failed on
+its bad input.
 
 ``make handoff`` wrote every view of both levels from these databases and
 sign-off runs (``build/handoff/MANIFEST.txt``, "Complete", at commit 4227d49

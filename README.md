@@ -67,7 +67,7 @@ extraction and timing.
 |---|---|---|---|
 | Channel throughput | 2.125 GS/s | 2.125 GS/s (`FIGURE channel_gsps`, workload and virus) | bank_closure6 |
 | Hop request to first new sample | at most 21 cycles, same sample on every channel | 18 cycles (`FIGURE hop_latency_cycles`) | bank_closure6 |
-| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 of 30, 20 of 20; top 28 of 30, 20 of 20 (survivors listed below) | bank_closure6 |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition 30 of 30, 20 of 20; top 28 of 30, 20 of 20 in the sign-off run, 29 of 30 with the bench of commit e6ff7b7 (below) | bank_closure6 |
 | Coverage of lines and branches | 90% | 100.0% and 99.3% (partition), 100.0% and 99.2% (top) | bank_closure6 |
 | Partition | sign-off | SIGNOFF PASS, and with `--release` | bank_closure6 |
 | Top | sign-off | SIGNOFF PASS, and with `--release` | bank_closure6 |
@@ -92,11 +92,14 @@ extraction and timing.
 | BIST on the final netlist | passes | passes at both levels (sign-off's gatesim) | bank_closure6 |
 | BIST on a faulty SRAM | reports the fault | stuck cell and aliased address both reported on the flat final netlist | bank_closure6 (`make sim-checks`) |
 
-Two mutants of the top's draw survive. One holds `flag_hold` in
-`rtl/config_bus.v` at 0 and is the known survivor of earlier draws. The
-other sets bit 5 of the new reset value of `phase1` in `u_channel1`, which
-only a reset without a later phase reset can show; the top's short-reset
-cases drove channel 0 alone when this draw ran.
+The top's sign-off run caught 28 of its 30 mutants. One survivor holds
+`flag_hold` in `rtl/config_bus.v` at 0 and is the known survivor of earlier
+draws. The other set bit 5 of the new reset value of `phase1` in
+`u_channel1`, which only a reset without a later phase reset can show, and
+the top's short-reset cases then drove channel 0 alone. They now drive all
+eight channels, and a run of the function checks on the same draw
+(`signoff run --only lock,design,bench,mutants,coverage`, after the sign-off
+run) catches 29 of 30, `flag_hold` being the one left.
 
 The run records are in [runs/](runs/index.rst), and the figures of each whole
 sign-off run are in [runs/signoff.csv](runs/signoff.csv).
